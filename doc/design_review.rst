@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by three independent reads that had
+only the requirements and the plan, and a second review of the plan added four
+cases. Each finding below gives the failing case, its severity, the fix and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=worst`` and so on) and run in every CI landing. Where a fix changed the
+architecture, the changed plan is the Ascidian-RDC specification, and the
+findings of the second review are its review.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - A 2,048-point chain cluster: each pop waits for the previous pop's push,
+       and with the successor read late and pushed through the queue macro a
+       pop takes 7 to 10 cycles, so the frame overruns 24,576 cycles.
+     - The neighbour pass stores each point's mask; a pop reads the mask and
+       takes its successor from it, a push bypasses an empty queue, and a pop
+       starts every five cycles wherever the successor lies.
+     - ``test=directed`` (chain and interleaved frames, each against the
+       budget formula)
+   * - 2
+     - serious
+     - The installed macro models OR each write into the old word and drive X
+       when ``ce_in`` is low, so three detections in one bin count to 3 for 2
+       and a clear writes nothing.
+     - ``signoff`` corrects the model in its simulations, and our own
+       simulations use the corrected models in ``tb/models``. Every read word
+       is registered in the cycle it arrives and no word is read before it is
+       written.
+     - every bench run; gate simulation from random starts (``signoff``
+       gatesim); the four-state simulation
+   * - 3
+     - serious
+     - 19 detections in one bin where arrivals 0 and 15 coincide: the even/odd
+       split puts them 17 positions apart, so they are noise.
+     - The specification fixes the order inside a bin and the model uses it.
+     - ``test=directed`` (dense-bin frame against the model)
+   * - 4
+     - serious
+     - A frame whose points are all noise sends no record, so ``det_ready``
+       never rises and the receiver gets no ``clu_last``.
+     - Every frame ends with a trailer carrying ``clu_last``, the cluster count
+       and the flags; ``det_ready`` rises when it has been taken.
+     - ``test=directed`` (one-detection and all-noise frames)
+   * - 5
+     - moderate
+     - With 256 clusters the overflow is known only after 255 records have
+       left.
+     - The overflow flags are only in the trailer.
+     - ``test=limits`` (255- and 256-cluster frames)
+   * - 6
+     - moderate
+     - x = +32,767 and x = -32,767 in one bin: a 16-bit difference wraps, so the
+       points become neighbours.
+     - Differences are 17 bits, squares 32 bits, the sum 33 bits.
+     - ``test=directed`` (coordinate extremes)
+   * - 7
+     - serious
+     - After two ring updates the toggle is back at 0; a core reset alone then
+       leaves the core on reset values while the ring reads back others.
+     - A four-phase handshake, and the ring sends its written set again
+       whenever it sees the core come up and when its own reset ends.
+     - ``test=reset_core``, ``test=reset_ring`` (after odd and even numbers of
+       updates), ``test=reset_both``
+   * - 8
+     - serious
+     - A core reset after 1,000 detections leaves counts in both copies, and the
+       next full frame overwrites sorted positions.
+     - Every core reset ends with a 256-cycle clear of both copies;
+       ``det_ready`` stays low until it is done.
+     - ``test=reset_core`` (reset mid-ingest and mid-expansion, then a full
+       frame); gate simulation from random starts
+   * - 9
+     - serious
+     - A unit whose clock gate is closed at reset keeps random register values.
+     - Each gate's enable is ORed with its domain's synchronised reset, and the
+       minimum reset length covers the gate and the deepest pipeline.
+     - ``test=reset_both`` (minimum length); gate simulation from random starts
+   * - 10
+     - moderate
+     - An odd histogram copy in the queue macro could only be cleared after
+       expansion, delaying ``det_ready`` by about 200 cycles.
+     - The odd copy lives in the label store's spare words and is cleared in
+       the back half.
+     - ``test=workload`` (back-to-back frames)
+   * - 11
+     - serious
+     - Static IR drop with the grid on M6 and M7 alone and 96 mW of macros is
+       about 4.4%.
+     - Tall macros stay out of the keep-out column, M5 straps run over the
+       macro rows, and cell power is counted.
+     - IR on the floorplan's grid (run record of the trial netlist); ``signoff``
+       ir on every full run
+   * - 12
+     - moderate
+     - 254 small clusters closing 17 cycles apart: a 67-cycle divider builds a
+       backlog of about 12,700 cycles.
+     - The output takes at most 16 cycles a record, and the budget formula
+       counts 16 cycles a cluster where that dominates.
+     - ``test=limits`` (small-cluster frame against the formula)
+   * - 13
+     - moderate
+     - LANES chosen only to land near 50,000 instances: 9 or 10 lanes save no
+       cycle.
+     - LANES is 8, 11 or 12, chosen from the projected final instance count.
+     - cell count of the first synthesis, in the run records
+   * - 14
+     - moderate
+     - A 2,048-bit window bus across the middle band uses 93% of the free M6
+       tracks.
+     - The window is spread over the lanes; entries move between neighbouring
+       lanes, each lane next to its sorted bank.
+     - congestion map of the trial placement
+   * - 15
+     - moderate
+     - The first drawing stacked the two 84 um macro pairs 4 um apart.
+     - The pairs are staggered in x, away from the keep-out column.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 16
+     - serious
+     - Sixteen interleaved chains whose only neighbours are at p - 16 and
+       p + 16. With lane queries the successor is found in the third read, a
+       pop takes seven cycles and the frame takes 25,427 cycles.
+     - Expansion uses the masks stored by the neighbour pass, so every pop
+       takes five cycles.
+     - ``test=directed`` (interleaved frame against the budget formula)
+   * - 17
+     - serious
+     - A queue entry of a first position and an 8-bit mask cannot hold p + 16,
+       and a pop needed six accesses of the queue port in five cycles.
+     - One queue word a pop, holding the popped position and its 32-bit push
+       mask: one write a pop and one read an entry.
+     - ``test=directed`` (interleaved frame, whose pushes are all at p + 16);
+       ``test=queue_full``
+   * - 18
+     - serious
+     - A one-detection frame followed at once by another: ``det_ready`` rose
+       when the trailer was taken, before the histogram was cleared.
+     - ``det_ready`` rises only when the trailer has been taken and both copies
+       are clear.
+     - ``test=short_frames`` (back-to-back one- and two-detection frames)
+   * - 19
+     - serious
+     - With the queue full, two overlapping pops update one label word from
+       stale copies and a pending mark is lost.
+     - No longer possible: labels take 4 bits, 33 positions lie in two words
+       read and written in one cycle, and the next pop reads only after the
+       previous write-back, so no read sees a stale word.
+     - ``test=queue_full`` (a frame that fills the queue, with consecutive pops
+       in one label word)

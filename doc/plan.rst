@@ -1,0 +1,571 @@
+Ascidian-RDC specification
+==========================
+
+Ascidian-RDC clusters the radar detections of one frame by density and reports
+one record per cluster. Detections arrive from angle estimation on the west
+edge, one per cycle, and cluster records leave on the east edge, followed by one
+trailer record per frame. The block is one flat hardened level, top module
+``ascidian``, in ASAP7 on a seven-layer stack (signals on M2 to M7) at 800 MHz.
+
+The port-level behaviour, the register ring and every case where two requests
+meet are in the Ascidian-RDC interface specification. This document gives the
+function, the micro-architecture, the frame budget, the clocks and resets, and
+the floorplan.
+
+Frame flow
+----------
+
+A frame is processed in a front half and a back half, and frames never overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - work
+     - cycles (``LANES`` = 8)
+   * - ingest
+     - ``ingest``
+     - takes detections, writes the raw store, counts range bins
+     - one detection a cycle while they arrive
+   * - prefix
+     - ``sorter``
+     - turns both histogram copies into start pointers
+     - 2 a bin, 512
+   * - scatter
+     - ``sorter``
+     - copies each detection from the raw store to its sorted position
+     - n + pipeline
+   * - neighbour pass
+     - ``neighbour``, ``lane``
+     - compares each point with its 32 window neighbours, stores the
+       neighbour mask, count and core flag
+     - 4 a point, plus window fill
+   * - expansion
+     - ``expander``, ``reduction``
+     - seeds clusters, expands them from the stored masks, sums members
+     - 5 a popped core point, a few a cluster
+   * - output
+     - ``output``
+     - divides the sums and sends records, then the trailer
+     - at most 16 a record, overlapped with expansion
+
+``det_ready`` falls after the beat carrying ``det_last`` is taken and rises
+again when the trailer has been taken and both histogram copies have been
+cleared. The copies are cleared during the back half, so for long frames the
+next frame can start at once. For a short frame the 256-cycle clear of the
+histogram decides when ``det_ready`` rises.
+
+Records
+-------
+
+Detection record (64 bits, ``det_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - type
+   * - 63:48
+     - ``x``
+     - signed, two's complement
+   * - 47:32
+     - ``y``
+     - signed
+   * - 31:20
+     - ``v`` (radial velocity)
+     - signed
+   * - 19:8
+     - ``range``
+     - unsigned
+   * - 7:0
+     - ``snr``
+     - unsigned, not used by the clustering
+
+The range bin of a detection is ``range[11:4]``, so there are 256 bins. The
+units of ``x``, ``y``, ``v`` and ``range`` are those of angle estimation. The
+block does not check that ``range`` agrees with ``x`` and ``y``.
+
+Cluster record (128 bits, ``clu_data``, ``clu_last`` = 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - definition
+   * - 127:120
+     - ``cluster``
+     - cluster number within the frame, 0 to 254, in seed order
+   * - 119:108
+     - ``count``
+     - number of member points n, 1 to 2,048
+   * - 107:92
+     - ``cx``
+     - floor((2 Sx + n) / (2 n)), signed 16 bits
+   * - 91:76
+     - ``cy``
+     - floor((2 Sy + n) / (2 n)), signed 16 bits
+   * - 75:64
+     - ``vmean``
+     - floor((2 Sv + n) / (2 n)), signed 12 bits
+   * - 63:40
+     - ``vspread``
+     - max(0, floor(Sv2 / n) - vmean * vmean), unsigned 24 bits
+   * - 39:0
+     - reserved
+     - 0
+
+Sx, Sy and Sv are the exact sums of the members' ``x``, ``y`` and ``v``, and
+Sv2 is the sum of ``v * v``. The means are rounded to the nearest integer with
+halves rounded up (towards positive infinity). The floor is the mathematical
+floor, also for negative numerators. ``vspread`` is the mean of the squared
+velocity minus the square of the rounded mean, which is the velocity variance
+up to the rounding of the mean. It is at most 2^22.
+
+Trailer record (128 bits, ``clu_last`` = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - definition
+   * - 127:120
+     - ``clusters``
+     - number of cluster records sent in this frame, 0 to 255
+   * - 119:108
+     - ``count``
+     - 0, which marks the trailer
+   * - 107:96
+     - ``detections``
+     - number of detections kept, min(N, 2048), where N is the number taken
+   * - 95:3
+     - reserved
+     - 0
+   * - 2
+     - ``spill``
+     - the frontier queue was full at least once, so pending marks and
+       rescans were used (see Expansion)
+   * - 1
+     - ``cluster_overflow``
+     - a 256th cluster would have been seeded
+   * - 0
+     - ``detection_overflow``
+     - the frame had more than 2,048 detections
+
+Every frame ends with exactly one trailer, also a frame whose points are all
+noise. Cluster records come in cluster order, all before the trailer.
+
+Clustering rule
+---------------
+
+Let N be the number of detections taken in a frame, and n = min(N, 2048) the
+number kept. Detections are numbered in arrival order from 0 (the arrival
+index). Detections with arrival index 2048 and above are taken and dropped.
+
+Sorted order
+~~~~~~~~~~~~
+
+The kept detections are ordered by range bin, ascending. Inside one bin the
+detections with an even arrival index come first, in arrival order, followed by
+those with an odd arrival index, in arrival order. The sorted position of a
+detection is its index in this order, 0 to n - 1. This order follows from the
+two histogram copies (even and odd arrivals) and decides which points share a
+window, so the reference model uses exactly this order.
+
+Neighbours and core points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two points at sorted positions p and q are neighbours when all three hold:
+
+- 1 <= |p - q| <= 16;
+- (xp - xq)^2 + (yp - yq)^2 <= ``eps2``, where the differences are exact
+  17-bit values, each square is 32 bits and the sum is 33 bits;
+- |vp - vq| <= ``vmax``, with the exact 13-bit difference.
+
+The relation is symmetric and each point has at most 32 neighbours. A point is
+a core point when its neighbour count plus one is at least ``min_pts``. With
+``min_pts`` of 0 or 1 every point is a core point.
+
+The neighbour mask of point p has 32 bits. Bit k stands for position
+p - 16 + k for k = 0 to 15, and p + k - 15 for k = 16 to 31. A bit is set
+when that position exists (0 to n - 1) and holds a neighbour.
+
+Clusters
+~~~~~~~~
+
+Clusters are formed one at a time. The next seed is the lowest sorted position
+that is a core point and not yet visited. A seed starts cluster C (C counts from
+0), is marked visited and is a member. Expansion then pops core members one at a
+time. Popping point p marks every unvisited neighbour of p as visited and as a
+member of cluster C, and every such neighbour that is a core point is pushed to
+be popped later. The cluster closes when no pushed point is left. A point that
+is not a core point (a border point) therefore joins the first cluster that
+reaches it, which is the lowest-numbered cluster with a core point among its
+neighbours. Points in no cluster are noise and are not reported.
+
+When 255 clusters have been formed and another seed exists, no further cluster
+is formed, ``cluster_overflow`` is set in the trailer and the remaining points
+are not reported.
+
+The cluster membership does not depend on the order of pops. The ``spill`` flag
+does, so the order is fixed as follows, and the reference model follows it:
+
+- Pushes are kept in a first-in first-out queue of entries. Popping point p
+  creates one entry, (p, push mask), when its push mask (the neighbour-mask
+  bits of the newly visited core points) is not zero. Entries are appended at
+  the tail.
+- The next pop takes the lowest set bit of the head entry's mask. An entry
+  leaves the queue when its last bit is taken, before that pop is processed.
+- The queue holds at most 256 entries, the head entry included. When a pop
+  creates an entry while 256 are held, the entry is not appended. Its points
+  are marked pending instead, the spill flag of the cluster is set, and
+  ``spill`` is set in the trailer.
+- When the queue is empty and the cluster's spill flag is set, a rescan pass
+  starts: the spill flag is cleared and the pass pointer r is set to 0. The
+  pass pops the lowest pending position q >= r, sets r to q + 1, clears the
+  pending mark of q, and runs the queue until it is empty again before it
+  looks for the next pending position. When no pending position >= r is left,
+  the pass ends. If the spill flag was set again during the pass, another pass
+  starts. Otherwise the cluster closes.
+- The seed's own pop is processed like any other pop.
+
+Thresholds
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - threshold
+     - width
+     - reset value
+     - use
+   * - ``eps2``
+     - 32, unsigned
+     - 10,000
+     - largest squared planar distance of neighbours
+   * - ``vmax``
+     - 12, unsigned
+     - 64
+     - largest velocity difference of neighbours
+   * - ``min_pts``
+     - 6, unsigned
+     - 4
+     - least neighbour count plus one of a core point
+
+The thresholds are written over the register ring and reach the core as the
+next-frame set. The core copies the next-frame set into the frame set when it
+takes a frame's first detection, so a frame never mixes old and new values.
+
+Memories
+--------
+
+Every macro has one port and one access a cycle. The installed macro models OR
+each write into the old word and drive X on the read data whenever ``ce_in`` is
+low. Our own simulations use a corrected model that writes the word, and the
+design follows two rules that keep X out: every read word is captured in a
+register at the end of the cycle in which it arrives, and no word is read in a
+frame before it has been written since the last reset. The histogram counters
+are the one place where a read word also feeds a write in the next cycle (the
+incremented count). That path starts at the macro's output and ends at its
+input in the same cycle in which the word is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - layout
+     - users
+   * - raw detections
+     - 8 x 256x64
+     - bank = index mod 8, word = index / 8
+     - ``ingest`` writes detections; ``sorter`` reads them; ``neighbour``
+       then overwrites each word with the point's mask, count and core flag;
+       ``expander`` reads the masks
+   * - sorted detections
+     - 8 x 256x64
+     - bank = position mod 8, word = position / 8
+     - ``sorter`` writes; ``neighbour`` and ``reduction`` read
+   * - histogram
+     - 1 x 256x64
+     - word = range bin
+     - even-arrival counts, then pointers
+   * - labels
+     - 2 x 256x128
+     - 4 bits a point, 32 points a word; global word g = position / 32 is in
+       macro g mod 2 at address g / 2 (addresses 0 to 31)
+     - ``neighbour`` writes; ``expander`` reads and writes
+   * - histogram, odd copy
+     - same 2 macros
+     - bin b in macro b mod 2 at address 128 + b / 2
+     - odd-arrival counts, then pointers
+   * - queue
+     - 1 x 256x128
+     - circular, one entry a word: position [10:0], push mask [42:11]
+     - ``expander``
+   * - cluster sums
+     - 1 x 256x128
+     - word = cluster number: Sx [26:0], Sy [53:27], Sv [76:54],
+       Sv2 [110:77], n [122:111]
+     - ``reduction`` writes, ``output`` reads
+
+The raw-store word written by the neighbour pass holds the neighbour mask in
+bits [31:0], the neighbour count in [37:32] and the core flag in [38]. The
+label of a point holds core in bit 0, visited in bit 1 and pending in bit 2;
+bit 3 is 0. Any 33 consecutive positions lie in two consecutive label words,
+one in each macro, so a pop reads and writes its whole neighbourhood in one
+cycle. Any eight consecutive positions lie in eight different sorted banks.
+
+Both histogram copies are cleared after scatter while their ports are otherwise
+idle, and by a 256-cycle clear pass at the end of every core reset.
+``det_ready`` stays low until the clear pass is done.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``ingest``
+     - detection link with its port registers, frame count, next-frame to frame
+       threshold copy, raw-store writes, both histogram counts
+   * - ``sorter``
+     - prefix pass, scatter, clear of both copies after scatter and after reset
+   * - ``neighbour``
+     - window of the centre and 16 positions each side, spread over the lanes;
+       masks, counts, core flags; raw-store and label writes
+   * - ``lane`` (``LANES`` copies)
+     - holds its share of the window and gates one pair a cycle on squared
+       planar distance and velocity, in three pipeline stages
+   * - ``expander``
+     - seed and rescan scanner, queue, pops, label read-modify-write, pushes,
+       hand-off of new members to the reduction
+   * - ``reduction``
+     - reads the sorted data of new members, up to eight a cycle, sums x, y, v,
+       v^2 and count, writes the finished cluster's sums
+   * - ``output``
+     - reads sums, divides, sends cluster records and the trailer, with the
+       cluster-link port registers
+   * - ``config_ring``
+     - ring shift register on ``clk_ring``, threshold shadow, transfer to the
+       core, status
+   * - ``sram_256x64``, ``sram_256x128``
+     - wrappers of ``fakeram_256x64`` and ``fakeram_256x128``
+   * - ``clock_gate``, ``sync_2ff``
+     - wrappers of the ICG cell and of a two-flop synchroniser
+
+Ingest and counting
+~~~~~~~~~~~~~~~~~~~
+
+A taken detection is registered at the port, then written to the raw store and
+counted. Even arrivals count in the histogram macro and odd arrivals in the
+label macros' spare words. Each copy therefore sees at most one
+read-modify-write every two cycles: the count is read in one cycle and the
+incremented value is written in the next, so a later arrival in the same copy
+always reads the updated count and no forwarding is needed.
+
+Prefix and scatter
+~~~~~~~~~~~~~~~~~~
+
+The prefix pass reads bin b of both copies in one cycle and writes both start
+pointers in the next: the even copy gets the running total T, the odd copy
+T + even count, and T grows by both counts. Scatter reads the raw store in
+arrival order, one detection a cycle, reads and increments the pointer in the
+copy that counted it (same two-cycle rhythm as counting) and writes the
+detection to the sorted store at the pointer's old value.
+
+Neighbour pass
+~~~~~~~~~~~~~~
+
+The window holds the centre and the 16 positions on each side, 33 entries of
+x, y and v. Window slot j (0 to 31) holds position p - 16 + j for j < 16 and
+p + j - 15 for j >= 16, the same numbering as the mask bits. Lane l keeps the
+slots l, l + LANES, l + 2 LANES and so on, and compares one of them with the
+centre each cycle, so a point takes ceil(32 / LANES) cycles (4 at eight lanes).
+When the window steps to the next centre every slot takes the value of the next
+higher slot, which lies in the neighbouring lane, and the top slot is loaded
+from the sorted store. This replaces a 2,048-bit broadcast with short moves
+between neighbouring lanes, and each lane is placed next to its sorted bank.
+Slots outside 0 to n - 1 are marked empty and never match. A lane computes the
+differences in its first stage, the squares in its second and the sum and both
+comparisons in its third.
+
+For each centre the neighbour unit writes the mask, the count and the core
+flag to the raw store, and it writes each label word (core flags, visited and
+pending clear) once its 32 points are known. The last word is padded with zero
+labels.
+
+Expansion
+~~~~~~~~~
+
+The scanner reads a pair of label words (64 positions) a cycle. In seed mode it
+finds the lowest unvisited core point at or above the seed pointer; in rescan
+mode the lowest pending point at or above the pass pointer. Only label words
+that hold positions below n are read.
+
+A pop runs in five stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - select
+     - 0
+     - take the lowest bit of the head entry (or the seed, or the rescan hit,
+       or a push of the previous pop when the queue is empty), register p
+   * - read
+     - 1
+     - read p's mask from the raw store and the two label words covering
+       p - 16 to p + 16
+   * - capture
+     - 2
+     - register the three read words
+   * - decide
+     - 3
+     - align the labels to the window, new = mask AND NOT visited (plus p for a
+       seed), push = new AND core, choose queue or pending, register
+   * - write
+     - 4
+     - write both label words back (visited, pending), write the queue entry,
+       hand (p, new) to the reduction
+   * - select (next pop)
+     - 4
+     - the next pop's select overlaps this write
+
+The next pop reads its label words in cycle 5, after this pop's write-back in
+cycle 4, so a label read never precedes the write-back of an earlier pop and no
+in-flight check or forwarding is needed. A pop starts every five cycles whatever
+the position of its successor, because the successor comes from the stored mask
+and not from new lane queries. From a pop to the label write-back of its last
+neighbour takes four cycles, within the twelve that the architecture allows.
+
+The queue lives in the queue macro with the head entry and one prefetched entry
+in registers. A new entry goes straight to those registers when the macro holds
+none, so a chain of single pushes does not wait for the macro.
+
+Reduction and output
+~~~~~~~~~~~~~~~~~~~~
+
+The reduction takes (p, new mask) items in order with a close marker after each
+cluster. For each item it reads the groups of eight positions that hold new
+members (p - 16 to p - 9, p - 8 to p - 1, p to p + 7, p + 8 to p + 15, and
+p + 16), one group a cycle, reading only the banks of member positions. It adds
+x, y, v, v^2 and the count of up to eight members a cycle into the running sums
+and writes them to the sums word of the cluster at the close marker.
+
+The output reads each cluster's sums as soon as they are written, computes the
+four quotients and sends the record. It sends at most one record every 16
+cycles when ``clu_ready`` is high. After the expander has finished and every
+record has been taken, it sends the trailer.
+
+Frame budget
+------------
+
+The frame time is counted from the edge at which the last detection is taken to
+the edge at which the trailer is taken, with ``clu_ready`` held high. With
+K = ceil(32 / LANES) it is at most
+
+   T = 720 + (K + 1) n + max(5 P + 10 C + 40 R, 16 C)
+
+where n is the number of kept detections, P the number of pops (core points in
+clusters), C the number of clusters and R the number of rescan passes. The
+constant covers the prefix pass (512), the pipeline of scatter and of the
+neighbour pass, the scanner's walk over the label words, and the output tail of
+the last record and the trailer.
+
+The worst frame has n = P = 2,048 core points in C = 255 clusters and no
+rescan: T = 720 + 10,240 + 12,790 = 23,750 cycles at eight lanes, against the
+24,576 cycles required (3.4% margin). A 2,048-point chain (each point's only
+new neighbour its successor) and a frame of interleaved chains whose successor
+lies at p + 16 both give 5 cycles a pop, because the successor comes from the
+stored mask. The directed tests check these frames against the formula.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+   * - ``clk_ring``
+     - ``clk_ring``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+- In ``shift`` mode ``scan_en`` is 1, in ``func`` it is 0.
+- Every unit has its own clock gate. The ICG's test enable is ``scan_en``.
+  The functional enable is ORed with the unit's synchronised reset, so a
+  synchronous reset reaches every register.
+- ``rst_n`` resets the core and ``rst_ring_n`` the ring. Each passes a two-flop
+  synchroniser in its own domain and then resets that domain synchronously.
+- The thresholds cross from ``clk_ring`` to ``clk`` as a held bus qualified by a
+  request through a synchroniser, and the acknowledge and the core-ready status
+  cross back the same way. These are the only crossings.
+- Full scan, with eight chains, one clock domain a chain. The scan ports are in
+  the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Reset lengths and effects
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n`` low
+     - 8 cycles of ``clk``, with ``clk`` running
+     - the synchroniser (2 cycles), the clock gates (1 cycle), then every
+       control register of the core in one cycle; the clear pass follows
+   * - ``rst_ring_n`` low
+     - 8 cycles of ``clk_ring``, with ``clk_ring`` running
+     - the synchroniser (2 cycles), the ring's clock gate (1 cycle), then the
+       ring registers; the acknowledge synchroniser settles within 2 more
+
+A reset of the core alone abandons the frame in progress with no trailer,
+returns the core's thresholds to their reset values, clears both histogram
+copies (256 cycles) and then raises ``det_ready``. The ring then sees the core
+come up and sends its current thresholds again, so the core's values never
+depend on how many updates came before. A reset of the ring alone returns the
+ring's thresholds to their reset values and, when it ends, sends them to the
+core as the next-frame set. The frame in progress in the core is not disturbed.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.8:1 with the long side east-west.
+Utilization is standard-cell plus macro area over the core area, measured at the
+floorplan before buffering, at 46%. The 21 macros cover 17,556 um^2. The
+detection-store macros form a row along each long edge (raw store and histogram
+on the north, sorted store on the south), the two pairs of 84 um macros sit at
+the east end, staggered in x, and the 20 x 20 um monitor keep-out is the
+northeast corner. The lanes sit in the middle band above their sorted banks,
+with ingest and sorter to the west and expander, reduction and output to the
+east. The final numbers are derived in the floorplan section of the run records
+from the first synthesis.
+
+Power grid
+----------
+
+Standard-cell rails on M1 and M2, M5 straps over the macro rows, M6 horizontal
+and M7 vertical straps, supply entering only as M7 straps at the north and south
+edges, block pins on those strap ends. The grid uses at most 20% of the M6
+tracks and 30% of the M7 tracks. Static IR drop is at most 3% a rail at SS,
+counting 4 mW for each 256x64 macro and 7 mW for each 256x128 macro.
