@@ -172,8 +172,9 @@ A record is taken at a rising edge of ``clk`` at which ``clu_valid`` and
 - ``clu_ready`` may be held low for any time in any phase. The block keeps
   clustering while the link is stalled, because the sums of up to 255 clusters
   are held in memory, and only the frame's end waits for the receiver.
-- With ``clu_ready`` held high, a record is offered at most every 16 cycles
-  once its cluster is closed.
+- With ``clu_ready`` held high and closed clusters waiting, records follow
+  each other at least every 16 cycles. The first record of a cluster is
+  offered within 40 cycles of the cluster's close.
 
 Register ring
 -------------
@@ -280,8 +281,10 @@ Resets
        ``core_ready`` in the ring status rises a few ring cycles later, and the
        ring then sends its written set again.
    * - ``rst_ring_n`` low
-     - ring commands are ignored and ``ring_out`` is 0. The minimum length is 8
-       cycles of ``clk_ring``, with ``clk_ring`` running.
+     - from the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls,
+       ring commands are ignored and ``ring_out`` is 0. Commands at the first
+       two edges may still act. The minimum length is 8 cycles of
+       ``clk_ring``, with ``clk_ring`` running.
    * - ``rst_ring_n`` rises
      - commands at the first 3 rising edges of ``clk_ring`` are ignored. The
        written set holds the reset values, and they are sent to the core.

@@ -44,7 +44,7 @@ A frame is processed in a front half and a back half, and frames never overlap.
    * - expansion
      - ``expander``, ``reduction``
      - seeds clusters, expands them from the stored masks, sums members
-     - 5 a popped core point, a few a cluster
+     - 4 to 5 a popped core point, a few a cluster
    * - output
      - ``output``
      - divides the sums and sends records, then the trailer
@@ -271,9 +271,10 @@ low. Our own simulations use a corrected model that writes the word, and the
 design follows two rules that keep X out: every read word is captured in a
 register at the end of the cycle in which it arrives, and no word is read in a
 frame before it has been written since the last reset. The histogram counters
-are the one place where a read word also feeds a write in the next cycle (the
-incremented count). That path starts at the macro's output and ends at its
-input in the same cycle in which the word is registered.
+are the one exception: the count read while counting feeds its own incremented
+write in the next cycle, from the macro's output to its input, and is used
+nowhere else, so it is not registered. The pointers read by scatter are
+registered as usual.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +412,7 @@ finds the lowest unvisited core point at or above the seed pointer; in rescan
 mode the lowest pending point at or above the pass pointer. Only label words
 that hold positions below n are read.
 
-A pop runs in five stages:
+A pop runs in five stages, and a new pop starts every four cycles:
 
 .. list-table::
    :header-rows: 1
@@ -442,12 +443,15 @@ A pop runs in five stages:
      - 4
      - the next pop's select overlaps this write
 
-The next pop reads its label words in cycle 5, after this pop's write-back in
-cycle 4, so a label read never precedes the write-back of an earlier pop and no
-in-flight check or forwarding is needed. A pop starts every five cycles whatever
-the position of its successor, because the successor comes from the stored mask
-and not from new lane queries. From a pop to the label write-back of its last
-neighbour takes four cycles, within the twelve that the architecture allows.
+The write of cycle 4 reaches the macros at the end of that cycle, and the next
+pop's read of cycle 5 at the end of the next, so a label read never precedes the
+write-back of an earlier pop and no in-flight check or forwarding is needed. A
+pop starts every four cycles whatever the position of its successor, because the
+successor comes from the stored mask and not from new lane queries. The
+reduction reads at most five groups a pop, so over a cluster the expansion takes
+at most five cycles a pop. From a pop's select to the label write-back of its
+last neighbour takes five cycles, within the twelve that the architecture
+allows, and an assertion in the expander checks the bound in every simulation.
 
 The queue lives in the queue macro with the head entry and one prefetched entry
 in registers. A new entry goes straight to those registers when the macro holds
@@ -487,8 +491,8 @@ The worst frame has n = P = 2,048 core points in C = 255 clusters and no
 rescan: T = 720 + 10,240 + 12,790 = 23,750 cycles at eight lanes, against the
 24,576 cycles required (3.4% margin). A 2,048-point chain (each point's only
 new neighbour its successor) and a frame of interleaved chains whose successor
-lies at p + 16 both give 5 cycles a pop, because the successor comes from the
-stored mask. The directed tests check these frames against the formula.
+lies at p + 16 both take four cycles a pop, because the successor comes from
+the stored mask. The directed tests check these frames against the formula.
 
 Clocks, resets and modes
 ------------------------
