@@ -50,7 +50,7 @@
   "model": "model/ascidian_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/ascidian/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "bench_frame_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -138,7 +138,8 @@ Budgets are counted from the mean clock arrival at the block's registers, in
      - 0, 4.0 ns
      - 0, 4.0 ns
 
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every port, inputs
+included, carries a 5 fF load for the pin and wire of the neighbouring block.
 
 Detection link
 --------------

@@ -1,0 +1,36 @@
+# FLOORPLAN
+set target_utilization 0.46      ;# cells and macros over the core, before buffering
+set utilization_tolerance 0.01   ;# outline rounding may take it this far below the target
+set aspect_ratio 1.8             ;# core width over core height
+set outline_step 2.16            ;# lcm of the row height (0.27) and the M4 pitch (0.048)
+set core_margin 2.16             ;# die edge to core edge on every side
+set pin_channel 8.64             ;# between the pin edges of a facing macro pair
+set macro_halo 1.08              ;# rows cut back above and below each macro
+set keepout_size 20.0            ;# monitor keep-out in the northeast corner of the die
+
+# PINS
+set pin_layer_side M4            ;# west and east edges
+set pin_layer_south M5
+set pin_edge_gap 2.16            ;# pins and rows stay this far from macros and the keep-out
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25              ;# checkerboard, so every cell is within 25 um of a tap
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.408               ;# macro straps, 19% of M5 a net
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_pitch 5.94                ;# over the macro rows only
+set m7_width 0.544
+set m7_pitch 4.736               ;# 22 of 74 tracks blocked, under the 30% cap
+set track_share_limit {M6 0.20 M7 0.30}
+set supply_pin_length 1.0        ;# VDD and VSS pins at both ends of every M7 strap
+set supply_volts 0.63
+
+# PLACEMENT
+set place_density 0.62
+set min_routing_layer M2
+set min_clock_routing_layer M4
+set max_routing_layer M7
