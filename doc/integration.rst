@@ -65,7 +65,7 @@ Pins
      - south, in the gaps of the macro row
 
 Every data pin has a register next to it. Inputs are timed with a
-``BUFx4_ASAP7_75t_L`` driver and outputs with a 5 fF load.
+``BUFx4_ASAP7_75t_L`` driver, and every port carries a 5 fF load.
 
 Supply
 ------
