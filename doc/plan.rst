@@ -573,3 +573,64 @@ and M7 vertical straps, supply entering only as M7 straps at the north and south
 edges, block pins on those strap ends. The grid uses at most 20% of the M6
 tracks and 30% of the M7 tracks. Static IR drop is at most 3% a rail at SS,
 counting 4 mW for each 256x64 macro and 7 mW for each 256x128 macro.
+
+Verification
+------------
+
+The reference model (``model/ascidian_model.py``) was written from this
+specification before the RTL and is bit-exact on cluster and trailer records,
+including the queue order that decides ``spill``. Its generator writes the
+cases in ``tests/cases``. The top-level testbench was written from this
+specification and the interface specification, not from the RTL. Its twelve
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=workload``
+     - six back-to-back full frames of radar-like scenes; prints
+       ``FIGURE frame_cycles``; the activity for power
+   * - ``test=directed``
+     - the 2,048-point chain, the interleaved chains with successors at
+       p + 16, the dense bin, one detection, all noise, coordinate and threshold
+       extremes, each against the budget formula
+   * - ``test=limits``
+     - more than 2,048 detections, 255 and 256 clusters, 254 small clusters
+   * - ``test=worst``
+     - 2,048 core points in 255 clusters against the budget formula
+   * - ``test=queue_full``
+     - a frame whose queue exceeds 256 entries, with rescans and consecutive
+       pops in one label word
+   * - ``test=stalls`` (two seeds)
+     - random frames with gaps of ``det_valid`` and long stretches of
+       ``clu_ready`` low in every phase
+   * - ``test=ring``
+     - read-back, status, an update during a frame, an update during a
+       transfer, a command in the first cycle after the ring reset
+   * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
+     - each reset alone in mid-traffic at minimum length, an access in the first
+       cycle after it ends, odd and even numbers of updates before it, both
+       together in both orders, and a core reset in each cycle of a transfer
+   * - ``test=short_frames``
+     - back-to-back one- and two-detection frames with ``clu_ready`` high
+
+Every record is compared bit for bit with the model. An assertion in the
+expander checks in every run that a pop's label write-back comes at most 12
+cycles after its select. ``signoff`` also runs these benches on the
+synthesized and final netlists from random starts, and draws mutants from the
+RTL.
+
+Three mutants survive the benches, and each is listed with its reason:
+
+- The write enable of a raw-store bank stuck at 1 turns each read of that bank
+  into a read followed by a write of zero. Every raw-store word is read once
+  after each write (by scatter, then by the expander), so no port can show it.
+- One bit of a carry-save row in a lane's squarer stuck at 0. The squarer was
+  checked over all 65,536 inputs in a unit simulation; whether this bit is
+  redundant has not been proved.
+- The ring's transfer launch stuck at 1 reloads the held bus in every ring
+  cycle. The last written value still reaches the core, so the ports cannot
+  tell, but the held bus would then change during a transfer, which the
+  crossing check of the layout judges.
