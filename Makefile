@@ -14,12 +14,15 @@ export ROOT := $(CURDIR)
 export TMPDIR := /tmp
 
 STAGE := scripts/stage.sh
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# The thread count comes from THREADS inside each script, so that it stays out
+# of the stage keys.
+OPENROAD := openroad -no_init -no_splash -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 COMMON := flow/lib/platform.tcl flow/ascidian/settings.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
 .PHONY: setup synth floorplan pdn scan global-place detail-place place ir \
+	stitch cts global-route detail-route final timing-final gds views signoff \
 	timing-global timing-detail check-floorplan check-floorplan-bad check-constraints-bad \
 	ci-flow early clean-flow
 
@@ -53,6 +56,80 @@ global-place: scan
 detail-place: global-place
 	@$(STAGE) detail_place "$(STAGE_DIR)/6_detail_place.odb" $(STAMPS)/global_place flow/ascidian/detail.tcl $(COMMON) $(CONSTRAINTS) \
 		-- $(OPENROAD) flow/ascidian/detail.tcl
+
+stitch: detail-place
+	@$(STAGE) stitch "$(STAGE_DIR)/7_scan_stitch.odb $(STAGE_DIR)/scan_chains.txt" $(STAMPS)/detail_place \
+		flow/ascidian/stitch.tcl flow/ascidian/settings_finish.tcl $(COMMON) \
+		-- $(OPENROAD) flow/ascidian/stitch.tcl
+
+cts: stitch
+	@$(STAGE) cts "$(STAGE_DIR)/8_cts.odb" $(STAMPS)/stitch flow/ascidian/cts.tcl flow/ascidian/settings_finish.tcl \
+		flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+		-- $(OPENROAD) flow/ascidian/cts.tcl
+
+global-route: cts
+	@$(STAGE) global_route "$(STAGE_DIR)/9_global_route.odb" $(STAMPS)/cts flow/ascidian/route.tcl flow/ascidian/settings_finish.tcl \
+		flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+		-- $(OPENROAD) flow/ascidian/route.tcl
+
+detail-route: global-route
+	@$(STAGE) detail_route "$(STAGE_DIR)/10_detail_route.odb" $(STAMPS)/global_route flow/ascidian/route_detail.tcl \
+		flow/ascidian/settings_finish.tcl flow/lib/corners.tcl $(COMMON) \
+		-- $(OPENROAD) flow/ascidian/route_detail.tcl
+
+# FINAL LAYOUT
+FINAL_DIR := build/flow/final
+export FINAL_DIR
+STREAM_LEFS := $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+final: detail-route
+	@$(STAGE) final "$(FINAL_DIR)/ascidian.odb $(FINAL_DIR)/ascidian.def $(FINAL_DIR)/ascidian.v" $(STAMPS)/detail_route \
+		flow/ascidian/final.tcl flow/ascidian/settings_finish.tcl $(COMMON) \
+		-- $(OPENROAD) flow/ascidian/final.tcl
+
+gds: final
+	@$(STAGE) gds "$(FINAL_DIR)/ascidian.gds" $(STAMPS)/final flow/lib/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-- klayout -zz -r flow/lib/stream.py -rd def_file=$(FINAL_DIR)/ascidian.def -rd out=$(FINAL_DIR)/ascidian.gds \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(STREAM_LEFS))" -rd gds="$(STREAM_GDS)" -rd top=ascidian
+
+timing-final: final
+	@for mode in func shift; do \
+		$(STAGE) timing_final_$$mode "$(STAGE_DIR)/reports/final_$$mode.rpt" $(STAMPS)/final flow/ascidian/report_final.tcl \
+			flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+			-- env REPORT_MODE=$$mode $(OPENROAD) flow/ascidian/report_final.tcl || exit 1; done
+
+# HAND-OFF VIEWS
+VIEWS_DIR := build/views
+export VIEWS_DIR
+
+views: gds
+	@$(STAGE) views_ss "$(VIEWS_DIR)/ascidian_SS.lib $(VIEWS_DIR)/ascidian_SS.spef $(VIEWS_DIR)/ascidian.lef $(VIEWS_DIR)/ascidian.v" \
+		$(STAMPS)/final flow/ascidian/views.tcl flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+		-- env VIEW_CORNER=SS $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) views_ff "$(VIEWS_DIR)/ascidian_FF.lib $(VIEWS_DIR)/ascidian_FF.spef" \
+		$(STAMPS)/final flow/ascidian/views.tcl flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+		-- env VIEW_CORNER=FF $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) picture "$(VIEWS_DIR)/layout.png" $(STAMPS)/gds flow/lib/picture.py \
+		-- klayout -zz -r flow/lib/picture.py -rd gds=$(FINAL_DIR)/ascidian.gds \
+		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(VIEWS_DIR)/layout.png
+	@cp $(FINAL_DIR)/ascidian.gds $(VIEWS_DIR)/ascidian.gds
+	@echo "views: $$(ls $(VIEWS_DIR) | tr '\n' ' ')"
+
+# SIGN-OFF
+# The whole sign-off of the final layout in both modes and at the slow and
+# fast corners, then the project's own checks on the same views. Both run even
+# when the first fails.
+SIGNOFF_DIR := build/signoff/ascidian
+
+signoff: views
+	@status=0; \
+	signoff run signoff/ascidian.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks SPEF_SS=$(VIEWS_DIR)/ascidian_SS.spef SPEF_FF=$(VIEWS_DIR)/ascidian_FF.spef || status=1; \
+	exit $$status
 
 # REPORTS AND CHECKS
 timing-global: global-place
@@ -118,3 +195,5 @@ ci-function:
 ci-model:
 	python3 tests/test_model.py
 	python3 model/cases.py --check
+
+-include checks/checks.mk
