@@ -13,30 +13,64 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and vertical straps on M7. The rails reach M7 through via
-# stacks where the straps cross them. An M6 strap in the middle band blocked
-# the stacks of the rails around it, and the band's M6 is wanted for the
-# window bus, so M6 straps run over the macro rows only.
+# M7 straps come in VDD and VSS pairs, so the two nets share the spacing that a
+# signal must keep from them. The rails climb to narrow M5 straps, which meet the
+# M7 pairs through M6 straps across the whole core.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $core_m5_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] \
+    -spacing [expr {$m7_pitch / 2 - $core_m5_width}]
+add_pdn_stripe -grid core -layer M6 -width $core_m6_width -pitch $core_m6_pitch -offset [expr {$core_m6_pitch / 4}] \
+    -spacing [expr {$core_m6_pitch / 2 - $core_m6_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] \
-    -spacing [expr {$m7_pitch / 2 - $m7_width}] -extend_to_boundary
+    -spacing $m7_spacing -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-
-# MACRO GRID
-# M5 straps over every SRAM take its M4 supply pins to M6 straps, and those
-# meet the M7 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} -orient {R0 MY}
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] \
-    -spacing [expr {$m5_pitch / 2 - $m5_width}]
-add_pdn_stripe -grid sram -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}] \
-    -spacing [expr {$m6_pitch / 2 - $m6_width}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # The default via array puts V6 cuts 34 nm apart, under the deck's 45 nm.
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# MACRO GRIDS
+# M5 over the SRAMs carries no signal, since their pins face the channels, so
+# wide M5 straps take their M4 supply pins and share the vertical current with
+# M7. The M6 pairs start at the die-side edge of each row to shorten the M7
+# that carries a strap's whole current, so the north and south rows get grids
+# of their own.
+set core_box [$block getCoreArea]
+set rows {north {} south {}}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set height [expr {[$box getDY] / double($dbu)}]
+    if {abs(fmod($height, $sram_m6_pitch)) > 1e-6 && abs(fmod($height, $sram_m6_pitch) - $sram_m6_pitch) > 1e-6} {
+        error "pdn: [$inst getName] is $height um high, not a multiple of the SRAM M6 pitch"
+    }
+    # pdngen reads these names through one more substitution, so each escape
+    # of the netlist's brackets is given twice more.
+    set name [string map {\\ \\\\\\} [$inst getName]]
+    if {[$box yMax] == [$core_box yMax]} {
+        dict lappend rows north $name
+    } elseif {[$box yMin] == [$core_box yMin]} {
+        dict lappend rows south $name
+    } else {
+        error "pdn: [$inst getName] is on neither core edge"
+    }
+}
+# The first strap of a pair is VSS. In the south row it is the outer one, in
+# the north row the VDD strap above it is.
+set pair [expr {$sram_m6_width + $sram_m6_spacing}]
+set offsets [list south $sram_m6_edge north [expr {$sram_m6_pitch - $sram_m6_edge - $pair}]]
+dict for {row names} $rows {
+    define_pdn_grid -name sram_$row -voltage_domains CORE -macro -instances $names
+    add_pdn_stripe -grid sram_$row -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 4}] \
+        -spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}]
+    add_pdn_stripe -grid sram_$row -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset [dict get $offsets $row] \
+        -spacing $sram_m6_spacing
+    add_pdn_connect -grid sram_$row -layers {M4 M5}
+    add_pdn_connect -grid sram_$row -layers {M5 M6}
+    add_pdn_connect -grid sram_$row -layers {M6 M7} -cut_pitch 0.078
+}
 
 # KEEP-OUT
 # pdngen drops a whole strap that meets an obstruction, so the keep-out's M6 and
@@ -89,6 +123,86 @@ foreach layer_name {M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] $keepout_lx $keepout_ly $keepout_ux $keepout_uy
 }
 puts "pdn: $cut_back grid shapes cut back at the keep-out"
+
+# DIE MARGIN
+# Each M7 strap brings its whole current in from the die edge. An M6 pair in the
+# margin, with the SRAMs' M5 straps carried out to it, hands that current to M5
+# half a micron from the pin instead of past the core edge. The vias are the
+# ones pdngen built for the same crossings over the SRAMs.
+proc grid_via {bottom top width height} {
+    set pattern [format "via%s_%s_%d_%d_*" $bottom $top [expr {round($width * 1000)}] [expr {round($height * 1000)}]]
+    foreach via [$::block getVias] {
+        if {[string match $pattern [$via getName]]} { return $via }
+    }
+    error "pdn: no via $pattern in the grid"
+}
+set via_m5_m6 [grid_via 5 6 $sram_m5_width $sram_m6_width]
+set via_m6_m7 [grid_via 6 7 $m7_width $sram_m6_width]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set margin_offset [expr {round($margin_m6_offset * $dbu)}]
+set strap_width [expr {round($sram_m6_width * $dbu)}]
+set strap_step [expr {round(($sram_m6_width + $sram_m6_spacing) * $dbu)}]
+set m5_width_dbu [expr {round($sram_m5_width * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
+set die [$block getDieArea]
+foreach row {south north} {
+    set xs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {($row eq "south" && [$box yMin] == [$core_box yMin]) || ($row eq "north" && [$box yMax] == [$core_box yMax])} {
+            lappend xs [$box xMin] [$box xMax]
+        }
+    }
+    set row_lx [tcl::mathfunc::min {*}$xs]
+    set row_ux [tcl::mathfunc::max {*}$xs]
+    if {$row eq "north" && $row_ux > $keepout_lx - $clearance} { error "pdn: the north margin pair would reach the keep-out" }
+    foreach net_name {VSS VDD} step {0 1} {
+        set net [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+        if {$row eq "south"} {
+            set y1 [expr {[$die yMin] + $margin_offset + $step * $strap_step}]
+            set m5_end [expr {[$die yMin] + $margin_offset / 2}]
+        } else {
+            set y1 [expr {[$die yMax] - $margin_offset - $strap_width - $step * $strap_step}]
+            set m5_end [expr {[$die yMax] - $margin_offset / 2}]
+        }
+        set y2 [expr {$y1 + $strap_width}]
+        set y_mid [expr {($y1 + $y2) / 2}]
+        set m5_straps {}
+        set m7_straps {}
+        foreach sw [$net getSWires] {
+            foreach box [$sw getWires] {
+                if {[$box isVia] || [$box xMin] < $row_lx || [$box xMax] > $row_ux} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M7"} { lappend m7_straps $box }
+                if {$layer ne "M5" || [$box getDX] != $m5_width_dbu} continue
+                if {($row eq "south" && [$box yMin] - [$core_box yMin] < $reach) || ($row eq "north" && [$core_box yMax] - [$box yMax] < $reach)} {
+                    lappend m5_straps $box
+                }
+            }
+        }
+        odb::dbSBox_create $swire $m6 $row_lx $y1 $row_ux $y2 STRIPE
+        foreach box $m5_straps {
+            set x_mid [expr {([$box xMin] + [$box xMax]) / 2}]
+            set strap_swire [$box getSWire]
+            set shape [$box getWireShapeType]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1_strap x2 y2_strap
+            odb::dbSBox_destroy $box
+            if {$row eq "south"} {
+                odb::dbSBox_create $strap_swire $m5 $x1 $m5_end $x2 $y2_strap $shape
+            } else {
+                odb::dbSBox_create $strap_swire $m5 $x1 $y1_strap $x2 $m5_end $shape
+            }
+            odb::dbSBox_create $swire $via_m5_m6 $x_mid $y_mid STRIPE
+        }
+        foreach box $m7_straps {
+            odb::dbSBox_create $swire $via_m6_m7 [expr {([$box xMin] + [$box xMax]) / 2}] $y_mid STRIPE
+        }
+        puts "pdn: $row margin $net_name M6 joins [llength $m5_straps] M5 and [llength $m7_straps] M7 straps"
+    }
+}
 
 # SUPPLY PINS
 # The block takes its supply only at the two ends of each M7 strap.
@@ -157,7 +271,9 @@ proc track_share {layer_name} {
         set first [expr {[lsearch -integer -sorted -bisect $tracks $low] + 1}]
         for {set index $first} {$index < [llength $tracks] && [lindex $tracks $index] < $high} {incr index} {
             if {[lindex $tracks $index] == $low} continue
-            dict lappend pieces $index [list [expr {max($start, $along_low)}] [expr {min($end, $along_high)}]]
+            set piece_start [expr {max($start, $along_low)}]
+            set piece_end [expr {min($end, $along_high)}]
+            if {$piece_end > $piece_start} { dict lappend pieces $index [list $piece_start $piece_end] }
         }
     }
     set total [expr {double([llength $tracks]) * ($along_high - $along_low)}]

@@ -19,12 +19,19 @@ set tap_distance 25              ;# checkerboard, so every cell is within 25 um 
 
 # POWER GRID
 set rail_width 0.018
-set m5_width 0.408               ;# macro straps, 19% of M5 a net
-set m5_pitch 2.16
-set m6_width 0.288
-set m6_pitch 5.94                ;# over the macro rows only
-set m7_width 0.544
-set m7_pitch 4.736               ;# 22 of 74 tracks blocked, under the 30% cap
+set m7_width 0.544               ;# widest width in the M7 table
+set m7_pitch 4.48                ;# one VDD and VSS pair, 21 of 70 tracks blocked
+set m7_spacing 0.072             ;# the two straps of a pair at wide-metal spacing
+set core_m5_width 0.216          ;# 17% of the M5 tracks over the lanes
+set core_m6_width 0.288
+set core_m6_pitch 5.94
+set sram_m5_width 0.984          ;# M5 over the SRAMs is left to the grid
+set sram_m5_pitch 2.16
+set sram_m6_width 0.288
+set sram_m6_pitch 3.0            ;# divides both SRAM heights
+set sram_m6_spacing 0.072
+set sram_m6_edge 0.3             ;# centre of the outer M6 strap from the die-side SRAM edge
+set margin_m6_offset 0.144       ;# outer M6 strap of the die margin pair, from the die edge
 set track_share_limit {M6 0.20 M7 0.30}
 set supply_pin_length 1.0        ;# VDD and VSS pins at both ends of every M7 strap
 set supply_volts 0.63
