@@ -562,17 +562,46 @@ on the north, sorted store on the south), the two pairs of 84 um macros sit at
 the east end, staggered in x, and the 20 x 20 um monitor keep-out is the
 northeast corner. The lanes sit in the middle band above their sorted banks,
 with ingest and sorter to the west and expander, reduction and output to the
-east. The final numbers are derived in the floorplan section of the run records
-from the first synthesis.
+east. The outline is derived from the frozen netlist in the section RTL freeze
+below.
 
 Power grid
 ----------
 
-Standard-cell rails on M1 and M2, M5 straps over the macro rows, M6 horizontal
-and M7 vertical straps, supply entering only as M7 straps at the north and south
-edges, block pins on those strap ends. The grid uses at most 20% of the M6
-tracks and 30% of the M7 tracks. Static IR drop is at most 3% a rail at SS,
-counting 4 mW for each 256x64 macro and 7 mW for each 256x128 macro.
+Standard-cell rails on M1 and M2, and supply entering only as M7 straps at the
+north and south edges, with the block pins on those strap ends. The current of
+the middle band has to travel up to 88 um from the edges, and M7 capped at 30%
+of its tracks gives each net about 12% of the width (3.5 ohm a square), so M5
+carries part of it:
+
+- M7: VDD and VSS straps in pairs, 0.544 um wide, one pair every 4.48 um
+  (29.8% of the M7 tracks).
+- M6: 0.288 um straps across the core every 5.94 um, pairs every 3.0 um over
+  the macro rows, and one pair in the north and south margins (17.9% of the
+  M6 tracks in all).
+- M5: 0.216 um straps over the lanes (17% of M5 there), and 0.984 um straps
+  every 2.16 um over the SRAM bodies, where signals do not need M5.
+- Via stacks from M5 to the macros' M4 supply pins and from the rails to M5.
+
+Static IR drop is at most 3% a rail at SS, counting 4 mW for each 256x64 macro
+and 7 mW for each 256x128 macro. The design review's first model of the grid
+(2.4% with M5 only over the macro rows) was not reproduced: that grid measured
+about 4% at the workload's power on the routed layout. The run records give
+the attempts and the figures of the present grid.
+
+RTL freeze
+----------
+
+The RTL is frozen at the eight-lane version of the first full pass. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+follows from the frozen netlist at 46% utilization:
+
+- synthesized cells 6,861.1 um2 plus macros 17,556.0 um2 = 24,417.1 um2;
+- core area 24,417.1 / 0.46 = 53,081 um2; at an aspect of 1.8 the height is
+  171.7 um, rounded up to the 2.16 um step of rows and M4 tracks: 172.80 um;
+- width 53,081 / 172.80 = 307.2 um, rounded up to the step: 308.88 um;
+- core 308.88 x 172.80 um (utilization 45.75%, aspect 1.787), and with a
+  2.16 um margin on every side the die is 313.20 x 177.12 um (55,474 um2).
 
 Verification
 ------------

@@ -27,3 +27,13 @@ corner named. Area is the core.
      - not routed
      - 53,374
      - 2026-12-25-trial-netlist.rst
+   * - first full pass
+     - ``020887a``
+     - routed, GDS, complete sign-off
+     - +4.7 (extracted)
+     - 0
+     - -14.5 (FF)
+     - 0 (global route)
+     - 1 router marker; 53,411 V6 spacing markers in the grid
+     - 53,374
+     - 2026-12-25-first-full-pass.rst
