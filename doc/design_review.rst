@@ -174,3 +174,37 @@ Second review
        previous write-back, so no read sees a stale word.
      - ``test=queue_full`` (a frame that fills the queue, with consecutive pops
        in one label word)
+
+Review of the reworked grid
+---------------------------
+
+The grid was changed after the first full pass, so the change was worked
+through in the same way: by hand arithmetic of the supply path and by three
+analysed attempts on the placed database (run record of the first full pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 20
+     - serious
+     - The planned grid (M6 and M7, M5 only over the macro rows) drops 3.95%
+       at the workload's power on the routed layout, because the middle band's
+       current climbs 88 um of M7 that gives each net only 12% of the width.
+     - M7 in pairs at the full 30%, M5 straps over the lanes (17% of M5
+       there) and wide M5 over the SRAMs, M6 across the core and in the die
+       margins.
+     - ``signoff`` ir on the next full pass (not yet run); the flow's IR
+       figure on the floorplan's grid
+   * - 21
+     - moderate
+     - The new M5 straps take 17% of the lanes' north-south tracks and fill M5
+       over the SRAMs, so SRAM pin wiring must climb in the channels; the
+       placement's congestion estimate rose from 1.098 to 1.144.
+     - None yet; judged at global route of the next pass.
+     - global-route overflow of the next full pass (not yet run)
