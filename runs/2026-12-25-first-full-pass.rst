@@ -37,7 +37,16 @@ sign-off, extracted (SS, hold at FF)   +4.7 ps     0           -14.5 ps    65,91
 Sign-off verdicts
 -----------------
 
-The verdict was SIGNOFF FAIL, before the pending list existed.
+The verdict was SIGNOFF FAIL, before the pending list existed. After the
+configuration fixes below, a repeat of the whole run on the same layout with
+``--record`` (which wrote ``runs/signoff.csv``) ended with every miss on the
+pending list:
+
+::
+
+   SIGNOFF OPEN ascidian (not signed off): 21 passed; open: rtl, routing, ir, drc, slack, clocks, electrical
+
+The table gives the first run's verdicts.
 
 ==================  ========  ===============================================================
 check               verdict   figures and tool lines

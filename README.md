@@ -20,7 +20,9 @@ The block is **not signed off**. The first complete sign-off run judged every
 check of the routed layout once. Setup, function, equivalence, LVS and the
 power figures pass; hold at FF, IR drop, DRC, clock slew, electrical limits and
 one router marker miss, and each miss stands in `signoff/pending` with its
-figure. The RTL is frozen (specification, section RTL freeze).
+figure; the repeat run ends `SIGNOFF OPEN ... 21 passed; open: rtl, routing,
+ir, drc, slack, clocks, electrical`. The RTL is frozen (specification, section
+RTL freeze).
 
 ## Targets and results
 
