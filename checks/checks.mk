@@ -21,7 +21,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
-	check-instances check-clock-slew check-floorplan-final own-checks check-selftest
+	check-instances check-clock-slew check-floorplan-final own-checks check-selftest check-floorplan-selftest
 
 # OWN SIGN-OFF CHECKS
 # Every check runs on the final views unless its input is given on the command
@@ -52,15 +52,18 @@ check-clock-slew:
 		$(if $(SPEF_SS),--spef-ss $(SPEF_SS)) $(if $(SPEF_FF),--spef-ff $(SPEF_FF)) $(if $(SPEF_TT),--spef-tt $(SPEF_TT))
 
 # The floorplan check of the flow, on the final database.
+FLOORPLAN_LOG ?= build/checks/floorplan_final.log
+
 check-floorplan-final:
 	@if [ ! -f $(CHECK_ODB) ]; then echo "check-floorplan-final: FAIL $(CHECK_ODB) is missing (not built yet)"; exit 1; fi
-	@mkdir -p build/checks
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	@if $(CHECK_ENV) CHECK_DB=$(CHECK_ODB) ROOT=$(CURDIR) STAGE_DIR=$(STAGE_DIR) THREADS=$(CHECK_THREADS) \
-			$(CHECK_OPENROAD) scripts/check_floorplan.tcl > build/checks/floorplan_final.log 2>&1; then \
+			$(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; then \
 		echo "check-floorplan-final: PASS $(CHECK_ODB)"; \
 	else \
-		grep -E '^check_floorplan: FAIL' build/checks/floorplan_final.log | head -5; \
-		echo "check-floorplan-final: FAIL see build/checks/floorplan_final.log"; exit 1; \
+		grep -E '^check_floorplan: FAIL' $(FLOORPLAN_LOG) | head -5; \
+		first=$$(grep -m1 '^check_floorplan: FAIL' $(FLOORPLAN_LOG) | sed 's/^check_floorplan: FAIL //'); \
+		echo "check-floorplan-final: FAIL $${first:-the check stopped}, see $(FLOORPLAN_LOG)"; exit 1; \
 	fi
 
 # Every check is run, and the closing line counts them.
@@ -75,7 +78,56 @@ own-checks:
 
 # SELF-TEST
 # Each check must pass its good input and fail its faulty one. The faulty
-# inputs are derived from the placed database and the synthesized netlist.
+# inputs are derived from the placed database and the synthesized netlist,
+# and for the floorplan check from the routed one.
+SELFTEST_ROUTED_ODB ?= $(CHECK_ODB)
+FLOORPLAN_WORK ?= build/checks/selftest/floorplan
+
 check-selftest:
-	@$(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_THREADS=$(CHECK_THREADS) \
-		checks/selftest/run.sh $(SELFTEST_ODB) $(SELFTEST_NETLIST)
+	@status=0; \
+	$(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_THREADS=$(CHECK_THREADS) \
+		checks/selftest/run.sh $(SELFTEST_ODB) $(SELFTEST_NETLIST) || status=1; \
+	$(CHECKS_MAKE) check-floorplan-selftest || status=1; \
+	exit $$status
+
+# Three nets reach into the keep-out of the routed database, each by one kind
+# of shape: a segment, a via and a RECT patch whose point lies outside. A
+# separate copy has a NAND2 moved into the keep-out.
+
+$(FLOORPLAN_WORK)/keepout_%.odb: $(SELFTEST_ROUTED_ODB) checks/selftest/keepout_faults.tcl
+	@mkdir -p $(FLOORPLAN_WORK)
+	@rm -f $@
+	@$(CHECK_ENV) GOOD_DB=$< BAD_DB=$@ FAULT=$* $(CHECK_OPENROAD) checks/selftest/keepout_faults.tcl \
+		> $(FLOORPLAN_WORK)/keepout_$*.log 2>&1 && [ -f $@ ] || \
+		{ echo "floorplan-selftest: FAIL could not derive $@, see $(FLOORPLAN_WORK)/keepout_$*.log"; exit 1; }
+
+# Each case gives the database, the verdict and a phrase of the summary, and
+# every probe net of the wire fault must be named in its log.
+check-floorplan-selftest: $(FLOORPLAN_WORK)/keepout_wire.odb $(FLOORPLAN_WORK)/keepout_cell.odb
+	@passed=0; failed=0; \
+	for entry in "good|$(SELFTEST_ROUTED_ODB)|PASS|$(SELFTEST_ROUTED_ODB)" \
+			"wire|$(FLOORPLAN_WORK)/keepout_wire.odb|FAIL|is routed through the keep-out" \
+			"cell|$(FLOORPLAN_WORK)/keepout_cell.odb|FAIL|lies in the keep-out" \
+			"none|$(FLOORPLAN_WORK)/none.odb|FAIL|is missing"; do \
+		IFS='|'; set -- $$entry; unset IFS; \
+		name=$$1; database=$$2; verdict=$$3; phrase=$$4; \
+		log=$(FLOORPLAN_WORK)/case_$$name.log; \
+		$(CHECKS_MAKE) check-floorplan-final CHECK_ODB=$$database FLOORPLAN_LOG=$(FLOORPLAN_WORK)/check_$$name.log > $$log 2>&1; \
+		status=$$?; seen=PASS; [ $$status -ne 0 ] && seen=FAIL; \
+		summary=$$(grep -E '^check-floorplan-final: (PASS|FAIL)' $$log | tail -1); \
+		ok=1; \
+		[ $$seen = $$verdict ] || ok=0; \
+		case "$$summary" in "check-floorplan-final: $$verdict "*"$$phrase"*) ;; *) ok=0 ;; esac; \
+		if [ $$name = wire ]; then \
+			for probe in keepout_segment keepout_via keepout_patch; do \
+				grep -q "FAIL $$probe is routed through the keep-out" $(FLOORPLAN_WORK)/check_wire.log || ok=0; \
+			done; \
+		fi; \
+		if [ $$ok = 1 ]; then \
+			passed=$$((passed + 1)); echo "floorplan-selftest: ok    $$name $$verdict as expected: $${summary#check-floorplan-final: }"; \
+		else \
+			failed=$$((failed + 1)); echo "floorplan-selftest: WRONG $$name gave $$seen, expected $$verdict with '$$phrase': $${summary:-no summary}, see $$log"; \
+		fi; \
+	done; \
+	echo "floorplan-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -10,7 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 set notes {}
 
-proc fail {message} { lappend ::failures $message }
+set sections {}
+proc section {name} { dict set ::sections [set ::section $name] 0 }
+proc fail {message} {
+    lappend ::failures $message
+    dict incr ::sections $::section
+}
 proc microns {value} { return [expr {double($value) / $::dbu}] }
 proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
@@ -24,6 +29,7 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # UTILIZATION
+section utilization
 # Synthesized cells and macros over the core, as the floorplan was sized.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $::env(STAGE_DIR)/1_synth.odb
@@ -46,18 +52,21 @@ if {$utilization > $target_utilization + 1e-6 || $utilization < $target_utilizat
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 lappend notes [format "utilization %.2f%% synthesized, %.2f%% with taps, scan and repair" \
     [expr {100 * $utilization}] [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 # OUTLINE
+section outline
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $aspect_ratio) > 0.05} { fail [format "core aspect %.3f is not %.2f" $aspect $aspect_ratio] }
 if {$die_width <= $die_height} { fail "the long side of the die is not east-west" }
 lappend notes [format "die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" $die_width $die_height $core_width $core_height $aspect]
 
 # KEEP-OUT
+section keep-out
 set keepout_lx [expr {[$die xMax] - round($keepout_size * $dbu)}]
 set keepout_ly [expr {[$die yMax] - round($keepout_size * $dbu)}]
 set keepout_ux [$die xMax]
@@ -98,18 +107,151 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape xMin] < $keepout_ux && [$shape xMax] > $keepout_lx && [$shape yMin] < $keepout_uy && [$shape yMax] > $keepout_ly} {
-                fail "[$net getName] is routed through the keep-out"
-                break
-            }
-        }
+}
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    if {[overlaps $box {*}$keepout]} {
+        fail [format "%s fill in the keep-out at (%.3f, %.3f)" [[$fill getTechLayer] getName] [microns [$box xMin]] [microns [$box yMin]]]
     }
 }
 
+# ROUTED WIRES
+# The path iterator gives segments and vias with the widths and extensions
+# OpenROAD draws, but it skips RECT patches. The decoder walks each wire once
+# more to find the patches and to count segments and vias, and a wire whose
+# counts differ between the two fails as unread.
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set decoder [odb::new_dbWireDecoder]
+set opcodes {}
+foreach opcode {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set opcodes [set ::odb::dbWireDecoder_$opcode] $opcode
+}
+set routed_nets 0
+set segment_count 0
+set via_count 0
+set patch_count 0
+
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    set net_name [$net getName]
+    set hits {}
+
+    # Segments and vias
+    set path_segments 0
+    set path_vias 0
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                incr path_vias
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set what "via [$via getName]"
+            } else {
+                incr path_segments
+                set what [[$shape getTechLayer] getName]
+            }
+            if {[$shape xMin] < $keepout_ux && [$shape xMax] > $keepout_lx && [$shape yMin] < $keepout_uy && [$shape yMax] > $keepout_ly} {
+                lappend hits [list $what [$shape xMin] [$shape yMin]]
+            }
+        }
+    }
+
+    # Decoder walk
+    set segments 0
+    set vias 0
+    set patches {}
+    set layer NULL
+    set point {}
+    set unread ""
+    set steps 0
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {![dict exists $opcodes $opcode]} { set unread "opcode $opcode"; break }
+        if {[incr steps] > [$wire length] + 1} { set unread "no end of data"; break }
+        switch -- [dict get $opcodes $opcode] {
+            PATH {
+                set layer [$decoder getLayer]
+                set point {}
+            }
+            JUNCTION - SHORT - VWIRE {
+                set layer [$decoder getLayer]
+                set point [$wire getCoord [$decoder getJunctionValue]]
+            }
+            POINT - POINT_EXT {
+                if {[llength $point]} { incr segments }
+                set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            }
+            VIA - TECH_VIA {
+                incr vias
+                set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            RECT {
+                if {![llength $point] || $layer eq "NULL"} { set unread "a patch with no point"; break }
+                lappend patches [list [$layer getName] {*}$point]
+            }
+            END_DECODE break
+        }
+    }
+    if {$unread eq "" && ($segments != $path_segments || $vias != $path_vias)} {
+        set unread "$path_segments segments and $path_vias vias by path, $segments and $vias by decoder"
+    }
+
+    # Patches
+    # The Tcl decoder cannot hand out the deltas of a patch, so they are taken
+    # from the wire data, where the RECT opcode (14) holds the first delta and
+    # three operands (11) follow.
+    if {$unread eq "" && [llength $patches]} {
+        set rects {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 31) != 14} continue
+            set deltas {}
+            for {set operand 0} {$operand < 4} {incr operand} {
+                if {$operand && ([$wire getOpcode [expr {$index + $operand}]] & 31) != 11} break
+                lappend deltas [$wire getData [expr {$index + $operand}]]
+            }
+            lappend rects $deltas
+        }
+        if {[llength $rects] != [llength $patches] || [lsearch -inline -not [lmap deltas $rects {llength $deltas}] 4] ne ""} {
+            set unread "[llength $patches] patches by decoder, [llength $rects] in the wire data"
+        } else {
+            foreach patch $patches deltas $rects {
+                lassign $patch layer_name x y
+                lassign $deltas x1 y1 x2 y2
+                set lx [expr {$x + min($x1, $x2)}]
+                set ly [expr {$y + min($y1, $y2)}]
+                if {$lx < $keepout_ux && $x + max($x1, $x2) > $keepout_lx && $ly < $keepout_uy && $y + max($y1, $y2) > $keepout_ly} {
+                    lappend hits [list "$layer_name patch" $lx $ly]
+                }
+            }
+        }
+    }
+
+    if {$unread ne ""} {
+        fail "the wire of $net_name could not be read ($unread)"
+        continue
+    }
+    incr segment_count $segments
+    incr via_count $vias
+    incr patch_count [llength $patches]
+    if {[llength $hits]} {
+        lassign [lindex $hits 0] what x y
+        set count [expr {[llength $hits] == 1 ? "1 shape" : "[llength $hits] shapes"}]
+        fail [format "%s is routed through the keep-out (%s, first %s at %.3f, %.3f)" \
+            $net_name $count $what [microns $x] [microns $y]]
+    }
+}
+lappend notes "keep-out read on $routed_nets routed nets: $segment_count segments, $via_count vias, $patch_count patches"
+
 # PINS
+section pins
 proc pin_edge {box} {
     set die $::die
     if {[$box xMin] == [$die xMin]} { return west }
@@ -149,6 +291,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # MACROS
+section macros
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macros [string map {\\ {}} [$inst getName]] $inst }
@@ -219,6 +362,7 @@ if {[llength $north_tall] == 4 && [llength $south_tall] == 4} {
 }
 
 # ROUTING LAYERS
+section {routing layers}
 set top_layer [lindex $routing_layers end]
 if {$top_layer ne "M7" || [llength $routing_layers] != 7} {
     fail "the technology routes on [join $routing_layers { }], not M1 to M7"
@@ -232,6 +376,7 @@ foreach via [$tech getVias] {
 }
 
 # SCAN
+section scan
 set scan_flops 0
 set tied 0
 foreach inst [$block getInsts] {
@@ -259,10 +404,14 @@ if {$tied} {
 }
 
 # SUPPLY
+section supply
 if {[catch {check_supply_pins} message]} { fail $message }
 
 # RESULT
 foreach note $notes { puts "check_floorplan: $note" }
+dict for {name count} $sections {
+    puts "check_floorplan: $name [expr {$count ? "FAIL ($count)" : "PASS"}]"
+}
 foreach failure $failures { puts "check_floorplan: FAIL $failure" }
 if {[llength $failures]} {
     error "check_floorplan: [llength $failures] failures in $checked_db"

@@ -57,3 +57,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 24576
+
+# OUTLINE
+# Fixed at RTL freeze: die 313.20 x 177.12 um at 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 55470
+max = 55478

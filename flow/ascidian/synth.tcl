@@ -39,6 +39,13 @@ read_slang --top $top --ignore-assertions {*}$include_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
+# REGISTER NAMES
+# A register's own wire is marked while the flops still drive it, because a
+# purging opt_clean otherwise keeps the first alias by name (held_core for
+# held_labels, the top-level clusters for u_expander.clusters), and the flop is
+# then renamed after that alias.
+setattr -set rtl_register 1 {t:$*dff*} {%co:+[Q]} w:* %i
+
 # GENERIC SYNTHESIS
 # Carries take the Kogge-Stone map and products the Booth map. No adder cells
 # are mapped, since FAx1 and HAxp5 chains are slow at SS.
