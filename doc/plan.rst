@@ -579,8 +579,12 @@ carries part of it:
 - M6: 0.288 um straps across the core every 5.94 um, pairs every 3.0 um over
   the macro rows, and one pair in the north and south margins (17.9% of the
   M6 tracks in all).
-- M5: 0.216 um straps over the lanes (17% of M5 there), and 0.984 um straps
-  every 2.16 um over the SRAM bodies, where signals do not need M5.
+- M5: 0.216 um straps over the lanes (17% of M5 there), and 0.408 um straps
+  every 1.08 um over the SRAM bodies, where signals do not need M5. The deck
+  limits M5 to 0.48 um across, so 0.408 um is the widest width of the M5 width
+  table that it allows.
+- M6 to M7 via arrays at a cut pitch of 0.078 um. The default arrays put V6
+  cuts 34 nm apart, under the deck's 45 nm spacing.
 - Via stacks from M5 to the macros' M4 supply pins and from the rails to M5.
 
 Static IR drop is at most 3% a rail at SS, counting 4 mW for each 256x64 macro
@@ -588,6 +592,60 @@ and 7 mW for each 256x128 macro. The design review's first model of the grid
 (2.4% with M5 only over the macro rows) was not reproduced: that grid measured
 about 4% at the workload's power on the routed layout. The run records give
 the attempts and the figures of the present grid.
+
+Clock tree
+----------
+
+The core clock reaches about 6,100 registers through the 16 unit clock gates,
+and the 21 SRAM clock pins through a branch of their own. The ring clock has
+its own small tree behind the ring's clock gate.
+
+- Register tree. The tree builder clusters at most 16 registers within 30 um
+  under one leaf buffer and chooses BUFx4 to BUFx12 by load, with BUFx12 at the
+  root. Clock wires are estimated with the M5 resistance (19 ohm/um) instead of
+  the platform's 51 ohm/um.
+- Gated subtrees. After the tree, the mean arrival of each gate's registers is
+  compared with the latest subtree, and an early subtree gets delay buffers at
+  its gate's clock input, one per 28 ps at SS. This keeps the skew between
+  units, and between the port registers and the mean, small.
+- Scan order. After the tree, each chain is reordered so that neighbours hang
+  on the same leaf buffer. A shift path between two leaves carries their skew
+  and the derates of both branches, which a short SI wire can't cover at FF.
+  The chains keep their flops, their tails and the order of each
+  synchroniser's two stages.
+- SRAM branch. A tap on the net that feeds the tree's root, a delay line of
+  BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
+  row, and one BUFx6f for each SRAM clock pin (25 fF), placed at the mouth of
+  the SRAM's pin channel. The delay line and trim buffers in front of single
+  drivers bring every SRAM pin into the window below.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins arrive ahead of the registers' mean by a lead L, derived
+from the macro's typical view with the 10% derate and from the paths into and
+out of the macros. The view gives 50 ps of setup and of hold and 218 ps from
+the clock to ``rd_out``, so 55 ps, 55 ps and 196 to 240 ps with the derate.
+
+- Hold on SRAM inputs at FF. The fastest input path is a scan flop beside the
+  macro (SDFHx1 clock to QN about 28 ps at FF, early) with a few ps of wire.
+  It must arrive 55 ps plus the 10 ps hold uncertainty after the SRAM's
+  clock, so L at FF must be about 32 ps for such a pin to need no delay
+  buffer. With the SRAMs later than the registers, as in the first full pass,
+  every data pin of a late macro needed up to 70 ps of added delay.
+- Setup on SRAM inputs at SS. The slowest inputs are the label and raw-store
+  addresses, which had 40 to 56 ps of slack after repair at leads of 15 to
+  40 ps. Every ps of lead comes off these paths, so L at SS must stay below
+  about 80 ps.
+- Read paths. Paths from ``rd_out`` to registers had at least 185 ps of slack
+  at SS, and the read hold is covered by the 196 ps clock to output, so the
+  lead only helps there.
+
+In the tree the delays at FF are about 0.6 of those at SS, and in the branch's
+wires less, so the lead at FF is about half the lead at SS. We therefore set
+L = 60 ps at SS with a window of plus or minus 15 ps. At FF the same branch
+gives a lead of 10 to 36 ps (measured after the tree, before routing), which
+leaves only a few SRAM data pins that still need a hold buffer.
 
 RTL freeze
 ----------
@@ -624,7 +682,8 @@ runs are:
    * - ``test=directed``
      - the 2,048-point chain, the interleaved chains with successors at
        p + 16, the dense bin, one detection, all noise, coordinate and threshold
-       extremes, each against the budget formula
+       extremes, squared distances at ``eps2`` in every lane, each against the
+       budget formula
    * - ``test=limits``
      - more than 2,048 detections, 255 and 256 clusters, 254 small clusters
    * - ``test=worst``
@@ -641,7 +700,8 @@ runs are:
    * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``
      - each reset alone in mid-traffic at minimum length, an access in the first
        cycle after it ends, odd and even numbers of updates before it, both
-       together in both orders, and a core reset in each cycle of a transfer
+       together in both orders, a core reset in each cycle of a transfer, and
+       two updates during a core reset
    * - ``test=short_frames``
      - back-to-back one- and two-detection frames with ``clu_ready`` high
 
@@ -651,15 +711,51 @@ cycles after its select. ``signoff`` also runs these benches on the
 synthesized and final netlists from random starts, and draws mutants from the
 RTL.
 
-Three mutants survive the benches, and each is listed with its reason:
+Two additions to the bench catch mutants that survived the earlier sign-off
+runs:
+
+- The ``squares`` case has one pair of points at each position offset from 1
+  to 16, so every lane compares a pair in both directions, once along x and
+  once along y. Each pair shares a velocity that no other point has, and
+  ``vmax`` is 0. Each of 14 distances d is run with ``eps2`` = d * d - 1, where
+  no pair may match, and with ``eps2`` = d * d, where every pair must. The
+  distances were chosen so that any single stuck bit in the AND terms or sums
+  of the squarer's carry-save rows changes at least one of their squares. The
+  mutant that survived (bit 20 of ``first & third`` in the first row stuck at
+  0) takes 2^21 off the square of 4,096 of the 65,536 distances, so the bit is
+  not redundant.
+- In ``test=reset_core`` the ring writes one set while ``rst_n`` is low and a
+  second set three ring cycles later, while the first request still waits for
+  the core. ``clk_ring`` is then stopped until the next frame has started, so
+  the core can take only the first transfer when its reset ends. A transfer
+  launch stuck at 1 reloads the held bus on every ring edge and hands the
+  second set over instead. With ``clk_ring`` running, the second transfer
+  always lands within the 256-cycle clear pass, which is why no earlier run
+  could see the difference.
+
+One mutant survives. No port can show it, but that rests on an invariant that
+has not been proved:
 
 - The write enable of a raw-store bank stuck at 1 turns each read of that bank
-  into a read followed by a write of zero. Every raw-store word is read once
-  after each write (by scatter, then by the expander), so no port can show it.
-- One bit of a carry-save row in a lane's squarer stuck at 0. The squarer was
-  checked over all 65,536 inputs in a unit simulation; whether this bit is
-  redundant has not been proved.
-- The ring's transfer launch stuck at 1 reloads the held bus in every ring
-  cycle. The last written value still reaches the core, so the ports cannot
-  tell, but the held bus would then change during a transfer, which the
-  crossing check of the layout judges.
+  into a read followed by a write of zero. Every raw-store word is read at most
+  once after each write (by scatter, then by the expander), so no port can show
+  it. This holds only because each core point is popped at most once a frame,
+  which follows from the visited bits in the label store. A proof would have to
+  carry that invariant over the label and queue macros, so the mutant stays a
+  survivor.
+
+The figures come from ``signoff run --only bench,mutants`` before and after
+these additions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught
+     - over all modules
+     - in control logic
+   * - before
+     - 28 of 30
+     - 19 of 20
+   * - after
+     - 29 of 30
+     - 20 of 20

@@ -266,6 +266,40 @@ def case_extremes():
     return frames
 
 
+# Distances chosen so that a single stuck bit in the carry-save rows of the lane squarer
+# changes the square of at least one of them.
+SQUARE_DISTANCES = (65535, 20800, 47991, 61405, 63166, 65003, 24031, 52209, 40765, 32761, 54843, 16366,
+                    27829, 58363)
+
+
+def case_squares():
+    # With vmax 0 only a pair that shares a velocity can meet. The two points of a pair lie k
+    # positions apart for k = 1 to 16, so every lane compares them in both directions, once along
+    # x and once along y. eps2 of d * d - 1 must give no neighbour and d * d every pair.
+    rng = random.Random(1016)
+    frames = []
+    for distance in SQUARE_DISTANCES:
+        low = -((distance + 1) // 2)
+        high = low + distance
+        points = []
+        velocities = iter(range(-2048, 2048))
+        for axis in range(2):
+            for gap in range(1, 17):
+                ends = (low, high) if gap % 2 else (high, low)
+                pair = [(ends[0], 0), (ends[1], 0)] if axis == 0 else [(0, ends[0]), (0, ends[1])]
+                shared = next(velocities)
+                points.append((*pair[0], shared))
+                for _ in range(gap - 1):
+                    points.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767), next(velocities)))
+                points.append((*pair[1], shared))
+        ranges = spread_ranges(len(points), rng)
+        detections = arrange([(*point, distance_range, rng.randrange(256))
+                              for point, distance_range in zip(points, ranges)])
+        frames.append((distance * distance - 1, 0, 2, detections))
+        frames.append((distance * distance, 0, 2, detections))
+    return frames
+
+
 def case_queue_full():
     # Layer l points have v = -1600 + 40 l, so with vmax 64 only layers l - 1, l and l + 1 meet.
     # The trunk (layers 0 to 63) sits at the origin and fans out over positions so that every
@@ -396,6 +430,7 @@ CASE_BUILDERS = {
     "small_clusters": case_small_clusters,
     "short_frames": case_short_frames,
     "random": case_random,
+    "squares": case_squares,
 }
 
 
@@ -432,6 +467,8 @@ def check_properties(name, frames):
         only(first.clusters == 254 and first.kept == 2048, "254 clusters in a full frame")
     elif name == "short_frames":
         only([frame.clusters for frame in frames] == [0, 1] * 8, "alternating trailer and one cluster")
+    elif name == "squares":
+        only([frame.clusters for frame in frames] == [0, 32] * len(SQUARE_DISTANCES), "no pair, then every pair")
     elif name == "random":
         only(len(frames) == 20, "20 frames")
     only(all(frame.bound <= 24576 for frame in frames), "frame budget")

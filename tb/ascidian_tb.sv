@@ -38,9 +38,14 @@ module ascidian_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  bit ring_clock_held = 1'b0;                // stops clk_ring low at its next falling edge
+
   initial begin
     #3.3;
-    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+    forever begin
+      #(ring_period / 2.0);
+      if (clk_ring || !ring_clock_held) clk_ring = ~clk_ring;
+    end
   end
 
   // DUT
@@ -920,7 +925,7 @@ module ascidian_tb;
   endtask
 
   task automatic run_directed();
-    string names [6] = '{"chain", "interleaved", "dense_bin", "one_detection", "all_noise", "extremes"};
+    string names [7] = '{"chain", "interleaved", "dense_bin", "one_detection", "all_noise", "extremes", "squares"};
     foreach (names[i]) play_case(names[i]);
     wait_frames_done();
   endtask
@@ -1097,6 +1102,42 @@ module ascidian_tb;
     play(probe, 1'b1);
     ring_set(RESET_SET);
     play(probe);
+    wait_frames_done();
+
+    transfer_during_reset();
+  endtask
+
+  // Two updates while rst_n is low, the second while the request of the first still waits for the
+  // core. clk_ring is held from before the reset ends until the frame has started, so the core can
+  // only take the first transfer, with the set held at its request.
+  task automatic transfer_during_reset();
+    logic [49:0] second = {2'b11, RESET_SET[49:2]};
+    logic [63:0] register = {12'd0, second[49:48], RESET_SET};
+    bit leaving;
+
+    ring_shift_in(register);
+    @(negedge clk);
+    core_reset_start();
+    repeat (2) ring_quiet();
+    ring_step(1'b0, 1'b1, 1'b0, leaving);
+    ring_step(1'b1, 1'b0, 1'b0, leaving);
+    ring_step(1'b1, 1'b0, 1'b0, leaving);
+    ring_step(1'b0, 1'b1, 1'b0, leaving);
+    repeat (4) ring_quiet();
+    ring_model = register >> 2;
+    ring_written = second;
+
+    ring_clock_held = 1'b1;
+    core_reset_finish(RESET_CYCLES);
+    wait_ready();
+    expect_frame(probe, 1'b0);
+    drive_frame(probe);
+    wait_frames_done();
+
+    // the second set follows once the ring clock runs again
+    ring_clock_held = 1'b0;
+    ring_settle(1'b1);
+    play(probe, 1'b1);
     wait_frames_done();
   endtask
 
