@@ -22,7 +22,7 @@ COMMON := flow/lib/platform.tcl flow/ascidian/settings.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
 .PHONY: setup synth floorplan pdn scan global-place detail-place place ir \
-	stitch cts global-route detail-route final timing-final gds views signoff \
+	stitch cts global-route detail-route eco final timing-final gds views signoff \
 	timing-global timing-detail check-floorplan check-floorplan-bad check-constraints-bad \
 	ci-flow early clean-flow
 
@@ -63,14 +63,14 @@ stitch: detail-place
 		-- $(OPENROAD) flow/ascidian/stitch.tcl
 
 cts: stitch
-	@$(STAGE) cts "$(STAGE_DIR)/8_cts.odb" $(STAMPS)/stitch flow/ascidian/cts.tcl flow/ascidian/settings_finish.tcl \
-		flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
+	@$(STAGE) cts "$(STAGE_DIR)/8_cts.odb $(STAGE_DIR)/scan_chains.txt" $(STAMPS)/stitch flow/ascidian/cts.tcl flow/ascidian/settings_finish.tcl \
+		flow/lib/corners.tcl flow/lib/clock_branch.tcl flow/lib/scan_order.tcl $(COMMON) $(CONSTRAINTS) \
 		-- $(OPENROAD) flow/ascidian/cts.tcl
 
 global-route: cts
-	@$(STAGE) global_route "$(STAGE_DIR)/9_global_route.odb" $(STAMPS)/cts flow/ascidian/route.tcl flow/ascidian/settings_finish.tcl \
-		flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
-		-- $(OPENROAD) flow/ascidian/route.tcl
+	@$(STAGE) global_route "$(STAGE_DIR)/9_global_route.odb" $(STAMPS)/cts flow/ascidian/route_clock.tcl flow/ascidian/route.tcl \
+		flow/ascidian/settings_finish.tcl flow/lib/corners.tcl flow/lib/clock_branch.tcl $(COMMON) $(CONSTRAINTS) \
+		-- sh -c '$(OPENROAD) flow/ascidian/route_clock.tcl && $(OPENROAD) flow/ascidian/route.tcl'
 
 detail-route: global-route
 	@$(STAGE) detail_route "$(STAGE_DIR)/10_detail_route.odb" $(STAMPS)/global_route flow/ascidian/route_detail.tcl \
@@ -86,8 +86,14 @@ STREAM_LEFS := $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef $(PLATFORM_DIR)/lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-final: detail-route
-	@$(STAGE) final "$(FINAL_DIR)/ascidian.odb $(FINAL_DIR)/ascidian.def $(FINAL_DIR)/ascidian.v" $(STAMPS)/detail_route \
+# The ECO repairs on extracted parasitics and routes what it changed.
+eco: detail-route
+	@$(STAGE) eco "$(STAGE_DIR)/11_eco.odb" $(STAMPS)/detail_route flow/ascidian/eco_extract.tcl flow/ascidian/eco.tcl \
+		flow/ascidian/settings_finish.tcl flow/lib/corners.tcl flow/lib/clock_branch.tcl $(COMMON) $(CONSTRAINTS) \
+		-- sh -c '$(OPENROAD) flow/ascidian/eco_extract.tcl && $(OPENROAD) flow/ascidian/eco.tcl'
+
+final: eco
+	@$(STAGE) final "$(FINAL_DIR)/ascidian.odb $(FINAL_DIR)/ascidian.def $(FINAL_DIR)/ascidian.v" $(STAMPS)/eco \
 		flow/ascidian/final.tcl flow/ascidian/settings_finish.tcl $(COMMON) \
 		-- $(OPENROAD) flow/ascidian/final.tcl
 
@@ -106,13 +112,20 @@ timing-final: final
 VIEWS_DIR := build/views
 export VIEWS_DIR
 
+# Each corner in sessions of its own: the layout step extracts and writes the
+# layout views, the model step fits the timing models to full STA.
+VIEWS_INPUTS := flow/ascidian/views.tcl flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS)
+
 views: gds
-	@$(STAGE) views_ss "$(VIEWS_DIR)/ascidian_SS.lib $(VIEWS_DIR)/ascidian_SS.spef $(VIEWS_DIR)/ascidian.lef $(VIEWS_DIR)/ascidian.v" \
-		$(STAMPS)/final flow/ascidian/views.tcl flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
-		-- env VIEW_CORNER=SS $(OPENROAD) flow/ascidian/views.tcl
-	@$(STAGE) views_ff "$(VIEWS_DIR)/ascidian_FF.lib $(VIEWS_DIR)/ascidian_FF.spef" \
-		$(STAMPS)/final flow/ascidian/views.tcl flow/lib/corners.tcl $(COMMON) $(CONSTRAINTS) \
-		-- env VIEW_CORNER=FF $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) views_ss "$(VIEWS_DIR)/ascidian_SS.spef $(VIEWS_DIR)/ascidian_SS_model.sdc $(VIEWS_DIR)/ascidian.lef \
+		$(VIEWS_DIR)/ascidian.v $(VIEWS_DIR)/ascidian_pg.v $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc" \
+		$(STAMPS)/final $(VIEWS_INPUTS) -- env VIEW_CORNER=SS VIEW_STEP=layout $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) views_ff "$(VIEWS_DIR)/ascidian_FF.spef $(VIEWS_DIR)/ascidian_FF_model.sdc" \
+		$(STAMPS)/final $(VIEWS_INPUTS) -- env VIEW_CORNER=FF VIEW_STEP=layout $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) views_ss_model "$(VIEWS_DIR)/ascidian_SS.lib $(VIEWS_DIR)/ascidian_SS_early.lib" \
+		$(STAMPS)/views_ss $(VIEWS_INPUTS) -- env VIEW_CORNER=SS VIEW_STEP=model $(OPENROAD) flow/ascidian/views.tcl
+	@$(STAGE) views_ff_model "$(VIEWS_DIR)/ascidian_FF.lib $(VIEWS_DIR)/ascidian_FF_early.lib" \
+		$(STAMPS)/views_ff $(VIEWS_INPUTS) -- env VIEW_CORNER=FF VIEW_STEP=model $(OPENROAD) flow/ascidian/views.tcl
 	@$(STAGE) picture "$(VIEWS_DIR)/layout.png" $(STAMPS)/gds flow/lib/picture.py \
 		-- klayout -zz -r flow/lib/picture.py -rd gds=$(FINAL_DIR)/ascidian.gds \
 		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(VIEWS_DIR)/layout.png
@@ -122,12 +135,14 @@ views: gds
 # SIGN-OFF
 # The whole sign-off of the final layout in both modes and at the slow and
 # fast corners, then the project's own checks on the same views. Both run even
-# when the first fails.
+# when the first fails. The release run gives SIGNOFF_ARGS=--record, which
+# writes its figures into runs/signoff.csv.
 SIGNOFF_DIR := build/signoff/ascidian
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run signoff/ascidian.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/ascidian.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SPEF_SS=$(VIEWS_DIR)/ascidian_SS.spef SPEF_FF=$(VIEWS_DIR)/ascidian_FF.spef || status=1; \
 	exit $$status
 
@@ -197,3 +212,4 @@ ci-model:
 	python3 model/cases.py --check
 
 -include checks/checks.mk
+-include checks/views.mk

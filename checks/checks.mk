@@ -70,7 +70,7 @@ check-floorplan-final:
 own-checks:
 	@passed=0; failed=0; \
 	for check in check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
-			check-instances check-clock-slew check-floorplan-final; do \
+			check-instances check-clock-slew check-floorplan-final check-views; do \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \

@@ -2,8 +2,165 @@ Ascidian-RDC integration notes
 ==============================
 
 Ascidian-RDC is one flat hard macro, ``ascidian``, for the seven-layer stack of
-the SoC (signals on M2 to M7, no M8 or M9). These notes give what the chip
-integration needs: clocks, resets, pins, supply, the keep-out and the views.
+the SoC (signals on M2 to M7, no M8 or M9). The die is 313.20 x 177.12 um with
+the origin at the southwest corner. Detections enter on the west edge, cluster
+records leave on the east edge, clocks, ring and scan pins sit on the south
+edge, and the supply enters as M7 straps on the north and south edges. The
+20 x 20 um northeast corner is left free for the SoC's process and temperature
+monitor.
+
+Unless a row says otherwise, the figures below were measured on the views
+that ``make views`` wrote from the routed layout of the first full pass
+(``020887a``). They will be replaced by those of the release run.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+database in ``build/flow/final``. Each corner runs in OpenROAD sessions of its
+own (one for extraction and the layout views, one for the timing model),
+because with several corners loaded the fast model would take the slow
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ascidian.gds``
+     - the final GDS, a copy of the one in ``build/flow/final``, filler cells
+       included (the ASAP7 platform has no metal fill rules)
+   * - ``ascidian.lef``
+     - abstract for the seven-layer stack: pins, supply strap ends,
+       obstructions on M1 to M7, keep-out left open
+   * - ``ascidian_SS.lib``, ``ascidian_FF.lib``
+     - timing models in ``func`` mode at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C), late figures
+   * - ``ascidian_SS_early.lib``, ``ascidian_FF_early.lib``
+     - the same models with early clock-to-output figures, for hold
+   * - ``ascidian_SS_model.sdc``, ``ascidian_FF_model.sdc``
+     - the constraints the models were written from
+   * - ``ascidian.v``, ``ascidian_pg.v``
+     - final netlist without and with supply pins, filler cells left out
+   * - ``ascidian_SS.spef``, ``ascidian_FF.spef``
+     - extracted parasitics; ASAP7 has one set of extraction rules, so both
+       files hold the same RC
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of both modes as signed off
+   * - ``layout.png``
+     - a picture of the GDS
+
+The signed-off SDC files source ``sdc.tcl`` of the installed ``signoff`` for
+the mean clock arrival that the port budgets count from, so they are read in
+the block's own environment. At the SoC the budgets are carried by the timing
+models.
+
+Technology setup
+----------------
+
+The SoC drops M8 and M9. ``flow/setup.tcl`` derives the seven-layer technology
+from the installed ASAP7 platform of OpenROAD-flow-scripts:
+
+.. code-block:: sh
+
+   tclsh flow/setup.tcl $FLOW_HOME/platforms/asap7 OUT_DIR
+
+It writes ``asap7_tech_1x_201209_m7.lef``, ``make_tracks.tcl`` and
+``setRC.tcl`` into ``OUT_DIR`` (``make setup`` uses ``build/flow/platform``).
+Each is the kit's file less every layer, via, via rule, track and RC entry
+that names V7, M8, V8, M9, V9 or Pad. Nothing else changes, so the layer
+numbers of the GDS are the kit's and the kit's DRC and LVS decks apply
+unchanged.
+
+Pins
+----
+
+Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
+Positions are the pin centres in the layout of the first full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+     - layer
+     - position
+   * - ``det_valid``, ``det_data[63:0]``, ``det_last``, ``det_ready``, ``rst_n``
+     - west
+     - M4
+     - y = 85.36 to 91.79 um
+   * - ``clu_valid``, ``clu_data[127:0]``, ``clu_last``, ``clu_ready``
+     - east
+     - M4
+     - y = 53.77 to 93.71 um, below the keep-out
+   * - ``clk``
+     - south
+     - M5
+     - x = 10.86 um
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x = 4.33 to 77.96 um
+   * - ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_shift``,
+       ``ring_update``, ``ring_out``
+     - south
+     - M5
+     - x = 77.87 to 78.44 um
+
+Every data pin has a register next to it (interface specification, section
+Ports). ``clu_data[39:3]`` are reserved bits, held at 0, and have no timing
+arc.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the ends of the M7 straps, 0.544 um wide and 1.0 um
+deep, at both the north and the south edge. M7 is the top layer of the SoC's
+stack, so the top's grid meets them in M7 at the block's edge, with straps on
+the same x positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - north edge
+     - south edge
+   * - ``VDD``
+     - 61 ends, x = 5.44 to 290.14 um
+     - 65 ends, x = 5.44 to 309.09 um
+   * - ``VSS``
+     - 62 ends, x = 3.07 to 292.51 um
+     - 65 ends, x = 3.07 to 306.72 um
+
+No strap enters the keep-out column from the north. The first full pass drew
+152 mW in the workload at SS, so each net carries about 241 mA at 0.63 V, on
+average 1.9 mA a strap end. The figure is an estimate: 144 mW of it is the
+SRAMs' power from their typical-only Liberty models.
+
+The block's own static IR drop is its share of the SoC's budget, and the top's
+grid must keep the drop to the pins within the rest. It is the figure of the
+``ir`` check of ``signoff`` on the release layout, which holds every strap end
+at the ideal supply and loads the grid with the workload's power at SS. The
+specification allows the block 3% a rail. The first full pass dropped 3.95%
+(24.9 mV) on VDD and 3.78% (23.8 mV) on VSS, which is over that limit and
+stands as an open item. The grid has since been reworked and drops about 2.1%
+and 2.0% on its own placement, not yet routed. Both figures are estimates for
+the same reason as the power.
+
+Keep-out
+--------
+
+The keep-out covers x = 293.20 to 313.20 um and y = 157.12 to 177.12 um. The
+layout holds no cell and no metal there, pins and grid included. In the GDS of
+the first full pass only two shapes reach into it: the die outline (235/0) and
+the keep-out's placement blockage, which the DEF reader streams onto 26/0, a
+layer outside the kit's map. The SoC's GDS merge must drop or map that layer.
+
+The abstract obstructs M1 to M7 over the rest of the outline and has neither
+pin nor obstruction in the keep-out, so the SoC's router sees the corner free
+on every layer. The LEF ``SIZE`` is still the whole rectangle, so the top must
+allow the monitor to be placed inside the block's outline (for example as a
+fixed instance, with the overlap of the two waived).
 
 Clocks
 ------
@@ -15,88 +172,234 @@ Clocks
      - pin
      - ``func``
      - ``shift``
-     - source in the SoC
+     - insertion at SS, min to max
+     - insertion at FF, min to max
    * - ``clk``
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - fabric clock, taken 1:1 from the LPDDR5-6400 command clock
+     - 370 to 549 ps
+     - 240 to 382 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - register ring clock, asynchronous to ``clk``
+     - 126 to 156 ps
+     - 79 to 98 ps
 
-The two clocks are asynchronous. The block has its own synchronisers for the
-threshold transfer and the status, so the integration needs no constraint
-between the clocks beyond the block's own. Port budgets count from the mean
-clock arrival at the block's registers, so the clock tree of the top balances
-to that arrival (the abstract's clock latency).
+``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
+``clk_ring`` is asynchronous to it. The block has its own synchronisers for the
+threshold transfer and the status, so the top needs no constraint between the
+two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
+the latest register, without the derates. The mean arrival at the registers,
+which the port budgets count from, was 473 ps (``clk``) and 182 ps
+(``clk_ring``) at SS, and 300 ps and 107 ps at FF, with the signed-off
+constraints. The top's tree balances the block's clock pin to that mean.
 
-Resets
-------
+Port timing
+-----------
 
-``rst_n`` (core) and ``rst_ring_n`` (ring) are active low and asynchronous at
-the pins. Each is synchronised inside the block and acts synchronously, so its
-clock must run while it is low. Minimum lengths are 8 cycles of the reset's own
-clock. The ports are quiet while a reset acts, as the interface specification
-states. Either reset may come alone.
-
-Pins
-----
+The port budgets of the interface specification (section Port timing) hold in
+``func`` mode only: 550 ps each way on ``det_*``, 500 ps each way on ``clu_*``
+and 4.0 ns each way on ``ring_*``, counted from the mean clock arrival at the
+block's registers, with a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
+every port. The models give the block's side at its pins, counted from the
+clock at the block's clock pin:
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - pins
-     - edge
-   * - detection link
-     - ``det_valid``, ``det_data[63:0]``, ``det_last``, ``det_ready``,
-       ``rst_n``
-     - west, middle band
-   * - cluster link
-     - ``clu_valid``, ``clu_data[127:0]``, ``clu_last``, ``clu_ready``
-     - east, below the keep-out
-   * - clocks, ring and scan
-     - ``clk``, ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_shift``,
-       ``ring_update``, ``ring_out``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - south, in the gaps of the macro row
+   * - pins
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``det_*`` inputs
+     - -238 to -156 ps
+     - 271 to 383 ps
+     - -165 to -144 ps
+     - 209 to 242 ps
+   * - ``clu_ready``
+     - 214 ps
+     - 296 ps
+     - 67 ps
+     - 221 ps
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - -3.5 to 517 ps
+     - 55 to 74 ps
+     - -14 to 288 ps
+     - 38 to 54 ps
+   * - ``scan_in[6:0]``
+     - -288 to -150 ps
+     - 255 to 390 ps
+     - -178 to -83 ps
+     - 150 to 245 ps
+   * - ``scan_in[7]``
+     - -47 ps
+     - 114 ps
+     - -41 ps
+     - 77 ps
+   * - ``rst_n``, ``rst_ring_n``
+     - -442 ps, -91 ps
+     - not checked
+     - -276 ps, -63 ps
+     - not checked
 
-Every data pin has a register next to it. Inputs are timed with a
-``BUFx4_ASAP7_75t_L`` driver, and every port carries a 5 fF load.
+.. list-table::
+   :header-rows: 1
 
-Supply
+   * - pins
+     - clock to output at SS, early to late
+     - clock to output at FF, early to late
+   * - ``det_ready``
+     - 656 to 770 ps
+     - 390 to 448 ps
+   * - ``clu_*`` outputs
+     - 487 to 597 ps
+     - 310 to 368 ps
+   * - ``ring_out``
+     - 309 to 376 ps
+     - 189 to 220 ps
+   * - ``scan_out[6:0]``
+     - 511 to 725 ps
+     - 323 to 503 ps
+   * - ``scan_out[7]``
+     - 242 to 275 ps
+     - 143 to 162 ps
+
+Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
+long wires from their last flops. The slowest, ``scan_out[6]``, gains about
+4.7 ps a fF of load at SS.
+
+How the models are made and used:
+
+- ``write_timing_model`` gives the structure of each model (pins, arcs and the
+  insertion delays). It counts a port's driving cell into the arcs, leaves out
+  the derates, and misses the resistance of long output wires in its tables.
+  So every setup and hold figure and every output table is taken from full STA
+  of the routed layout with the extracted parasitics, 5% OCV and the SRAMs'
+  10% derate, in the same session.
+- Setup and hold are referred to the pin with the slew that the budget's
+  ``BUFx4_ASAP7_75t_L`` gives there (``set_input_transition`` in the model's
+  SDC). The SoC's timer adds its own driver and wire, as for any cell. Each
+  input has one setup and one hold figure, the worst of rising and falling
+  data.
+- Output tables run from 5 to 80 fF of load on the pin. Output pins carry no
+  capacitance in the models. Below 5 fF the timer extrapolates.
+- The block's OCV is in the models, so the top sets its derates to 1.0 on the
+  ``ascidian`` instance. Clock uncertainty is not in the models.
+- Hold at the outputs needs the early library:
+  ``read_liberty -max ascidian_FF.lib`` and
+  ``read_liberty -min ascidian_FF_early.lib`` in OpenSTA, and likewise at SS.
+- Clocks are propagated at the top. With an ideal clock, OpenSTA takes the
+  model's insertion delay off its arcs.
+- The resets are asynchronous at the pins and enter two-flop synchronisers, so
+  they carry setup arcs only, and the top normally times them as the block
+  does (a wire bound, no hold).
+
+Resets
 ------
 
-``VDD`` and ``VSS`` enter only as M7 straps at the north and south edges, and
-the block pins are the ends of those straps. The top's grid lands on them from
-M7 (the block uses M7 up to its outline) or from a layer above in the SoC's
-stack. The block's static IR drop is counted against the whole 3% budget,
-because it is one level.
+``rst_n`` resets the core and ``rst_ring_n`` the register ring. Both are active
+low, asynchronous at the pins, synchronised inside the block and act
+synchronously, so the reset's own clock must run while it is low.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
 
-The 20 x 20 um northeast corner of the block is free of cells and of metal on
-every layer, power grid and pins included. It holds the SoC's process and
-temperature monitor, which the top places and routes there.
+   * - reset
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - 8 cycles of ``clk``, ``clk`` running
+     - the 256-cycle clear pass runs, and ``det_ready`` rises within 270
+       cycles; the ring then sends its written thresholds again
+   * - ``rst_ring_n``
+     - 8 cycles of ``clk_ring``, ``clk_ring`` running
+     - commands at the first 3 edges of ``clk_ring`` are ignored; the reset
+       thresholds are sent to the core
+
+The release order is free. Either reset may come alone, and both may be
+asserted and released together in any order. A core reset leaves the ring's
+thresholds alone, and a ring reset leaves the frame in progress alone. No port
+takes a transfer while the logic behind it is in reset. The interface
+specification, section Resets, gives the port behaviour cycle by cycle, and the
+specification, section Reset lengths and effects, what each reset clears.
+
+Register ring
+-------------
+
+The thresholds come over a daisy-chained register ring on ``clk_ring``:
+``ring_in`` from the previous block of the ring, ``ring_out`` to the next one,
+and the commands ``ring_shift`` and ``ring_update`` shared by all blocks. The
+protocol (shift, update and capture, the 64-bit register and the transfer to
+the core) is in the interface specification, sections Register ring and
+Transfer to the core.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``, one clock domain a chain.
-``scan_en`` is 1 in shift mode, where both clocks run at 10 ns, and selects the
-clock gates' test enable. The chains invert (the scan flop has only an inverted
-output), which the test patterns must take into account.
+Eight chains, ``scan_in[i]`` to ``scan_out[i]``, one clock domain a chain:
+chains 0 to 6 on ``clk`` and chain 7 on ``clk_ring``. ``scan_en`` is 1 in shift
+mode, where both clocks run at 10 ns, and selects the clock gates' test enable.
+The chains invert (the scan flop has only an inverted output), which the test
+patterns must take into account. The timing models cover ``func`` mode only,
+so the top times shift mode flat or with the block's ``shift.sdc``.
 
-Views
------
+What the views were checked against
+-----------------------------------
 
-``make views`` writes the hand-off views from the final database: GDS, an
-abstract LEF for the seven-layer stack, Liberty timing models for the slow and
-fast corners (each written in a session of its own), the final netlist, SPEF
-for each corner, and the SDC of both modes. The technology setup script that
-derives the seven-layer technology from the installed kit is part of the
-hand-off.
+``make check-views`` runs the checks below on ``build/views`` and the final
+layout they were written from. ``make check-views-selftest`` shows the first
+two failing on copies with one fault each, and ``make check-selftest`` does the
+same for the other two. Results on the views of the first full pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - against
+     - result
+   * - LEF (``checks/views_lef.py``)
+     - the final DEF: same pins, shapes, layers, directions and die size; the
+       planned side and layer of every pin; no layer above M7; obstructions
+       on M1 to M7 only, covering the outline except the keep-out and the
+       openings at the pins; nothing in the keep-out
+     - pass: 223 signal pins and 253 supply ends; fails on a pin on M8, a pin
+       moved to the east edge, an M6 obstruction over the keep-out, an
+       obstruction on an implant layer and a truncated file, and on the first
+       version of the abstract (implant obstructions, keep-out covered)
+   * - timing models (``checks/views_timing.py``)
+     - full STA of the final database with its SPEF, at each corner: slack at
+       every port with zero external delay, setup and hold, once at 5 fF and
+       once at 30 fF on the outputs (between two points of the tables); the
+       model is read in OpenSTA with its early library
+     - pass at SS and FF: every timed port within 0.05 ps at 5 fF and
+       within 1.0 ps at 30 fF, against a tolerance of 5 ps; fails on a model
+       with the ``det_data`` setup 20 ps short, on the late model read as the
+       early one, on the FF model given as SS and on a truncated model
+   * - GDS (``check-gds-layers`` on ``build/views``)
+     - no shape on V7, M8, V8, M9, V9 or Pad, by the kit's layer map; the
+       copy equals the final GDS
+     - pass
+   * - grid (``check-grid-tracks``)
+     - M6 and M7 track share of the grid in the final database
+     - pass: M6 9.6% (limit 20%), M7 29.5% (limit 30%)
+
+The timing check shares the full STA setup with the model step, so it shows
+that the Liberty files reproduce full STA when read by a timer, not that the
+setup is right. That rests on the sign-off run. Not checked by these views'
+checks:
+
+- the netlists against the layout (``signoff`` proves the final netlist equal
+  to the synthesized one; the netlist with supply pins is checked by nothing);
+- the SPEF beyond its being read by the timing check;
+- input slews other than the budget driver's (setup and hold are single
+  figures), and output loads below 5 fF or above 80 fF;
+- ``shift`` mode and the typical corner, for which there is no model;
+- antenna data, which the abstract does not carry;
+- the keep-out in the GDS, which was inspected once on the first full pass
+  (section Keep-out) and is not held by a check.
+
+Any figure through an SRAM rests on its typical-only model and is an estimate.

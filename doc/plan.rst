@@ -643,9 +643,15 @@ the clock to ``rd_out``, so 55 ps, 55 ps and 196 to 240 ps with the derate.
 
 In the tree the delays at FF are about 0.6 of those at SS, and in the branch's
 wires less, so the lead at FF is about half the lead at SS. We therefore set
-L = 60 ps at SS with a window of plus or minus 15 ps. At FF the same branch
-gives a lead of 10 to 36 ps (measured after the tree, before routing), which
-leaves only a few SRAM data pins that still need a hold buffer.
+L = 60 ps at SS with a window of plus or minus 15 ps, and accept a lead of 5 to
+45 ps at FF, which leaves only a few SRAM data pins that still need a hold
+buffer.
+
+The registers' mean arrival rises by about 22 ps at SS from the tree
+builder's estimate to global routing, while the SRAM branch's short, straight
+wires keep about their delay. The branch is therefore trimmed twice: after the
+tree on the builder's estimate, which leaves it early, and again on the global
+routes, where trims can only add delay.
 
 RTL freeze
 ----------

@@ -2,6 +2,8 @@ source $::env(ROOT)/flow/lib/platform.tcl
 source $::env(ROOT)/flow/lib/corners.tcl
 source $::env(ROOT)/flow/ascidian/settings.tcl
 source $::env(ROOT)/flow/ascidian/settings_finish.tcl
+source $::env(ROOT)/flow/lib/clock_branch.tcl
+source $::env(ROOT)/flow/lib/scan_order.tcl
 
 open_corner_stage 7_scan_stitch
 set block [ord::get_db_block]
@@ -9,16 +11,25 @@ read_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-# CHAIN REPAIR
-# The scan ports' wires are new since placement.
-estimate_parasitics -placement
-repair_design
+# SRAM CLOCK PINS
+# The SRAMs get a branch of their own after the tree, so they are taken off the
+# clock net while the tree builder runs.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins held back from the tree"
 
 # TREE
-# The SRAMs go on one tree with the clock gates. Balancing by levels then adds
-# delay buffers until they arrive with the gated flops.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+# Large buffers drive the trunk, and the sink clusters are kept small, so that
+# the leaf buffers can be smaller and every clock pin sees a short wire.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # PROPAGATED CLOCKS
 # Port delays now count from the mean register arrival. The scan enable is left
@@ -28,32 +39,43 @@ set ::clock_tree_built 1
 read_mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# GATED SUBTREES
+# The tree builder balances the clock gates' subtrees only coarsely. A subtree
+# whose registers arrive early gets delay buffers at its gate's clock input, so
+# that register paths between units and the port registers see little skew.
+balance_gated_subtrees clk $gate_balance_step
+
+# SCAN ORDER
+reorder_scan_chains [expr {$core_chains + 1}] $::env(STAGE_DIR)/scan_chains.txt
+
+# SRAM CLOCK BRANCH
+# The SRAM clock pins arrive ahead of the registers by the lead derived in the
+# specification, so that the SRAM's hold time on its inputs is covered by the
+# lead rather than by delay buffers on every data pin.
+build_sram_branch $sram_clock_pins
+report_sram_arrivals "cts: SRAM branch"
 report_slack "cts: after the tree"
 report_clock_skew -setup
 report_clock_skew -hold
-
-# SRAM ARRIVALS
-lassign [::clock_arrival::measure clk] name pins means
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [get_pins [$inst getName]/clk]
-    set latency [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
-    puts [format "cts: %s clock at %.1f ps, flops' mean %.1f ps at SS" [get_full_name $pin] \
-        [expr {$latency * 1e12}] [expr {[dict get $means SS] * 1e12}]]
-}
+report_hold_classes "cts: hold before repair"
 
 # TIMING REPAIR
-repair_design
+# Hold is left to global routing. The tree builder's estimate reads the
+# registers about 22 ps early against the SRAM branch, so SRAM inputs would get
+# hold buffers here that the routed clock does not need.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_slack "cts: after repair"
+report_sram_arrivals "cts: after repair"
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout
+report_buffer_counts "cts: after repair"
 
 # SUPPLY CHECKS
 global_connect

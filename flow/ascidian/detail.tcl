@@ -10,9 +10,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
+# PORT BUFFERS
+# Every data, control and reset port meets one buffer beside its pin. The scan
+# enable is held by case analysis in this mode, which buffer_ports skips, so it
+# is buffered by hand. The scan ports are buffered when the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable_net getName] -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
 detailed_placement

@@ -2,7 +2,7 @@ source $::env(ROOT)/flow/lib/platform.tcl
 source $::env(ROOT)/flow/ascidian/settings.tcl
 source $::env(ROOT)/flow/ascidian/settings_finish.tcl
 
-open_stage 10_detail_route
+open_stage 11_eco
 
 # FILL
 # Filler cells carry only the rails, so they go in after routing. Every

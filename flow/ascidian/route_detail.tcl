@@ -5,6 +5,7 @@ source $::env(ROOT)/flow/ascidian/settings_finish.tcl
 
 open_corner_stage 9_global_route
 set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
 
 # DETAILED ROUTING
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -25,8 +25,8 @@ set m7_spacing 0.072             ;# the two straps of a pair at wide-metal spaci
 set core_m5_width 0.216          ;# 17% of the M5 tracks over the lanes
 set core_m6_width 0.288
 set core_m6_pitch 5.94
-set sram_m5_width 0.984          ;# M5 over the SRAMs is left to the grid
-set sram_m5_pitch 2.16
+set sram_m5_width 0.408          ;# M5 over the SRAMs is left to the grid, at the widest width under the deck's 0.48 um
+set sram_m5_pitch 1.08
 set sram_m6_width 0.288
 set sram_m6_pitch 3.0            ;# divides both SRAM heights
 set sram_m6_spacing 0.072
@@ -38,6 +38,9 @@ set supply_volts 0.63
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
+set slew_margin 15               ;# percent under the Liberty limits, for the extraction to come
+set cap_margin 15
 set min_routing_layer M2
 set min_clock_routing_layer M4
 set max_routing_layer M7

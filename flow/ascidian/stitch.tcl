@@ -41,6 +41,49 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Liberty output functions of a master as Tcl expressions over the array pin,
+# with the input pins that they read.
+proc cell_functions {master} {
+    global functions_of
+    if {[info exists functions_of($master)]} { return $functions_of($master) }
+    set outputs {}
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ne "NULL" && $cell ne ""} {
+        set ports [$cell liberty_port_iterator]
+        while {[$ports has_next]} {
+            set port [$ports next]
+            set function [$port function]
+            if {$function eq ""} continue
+            set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$pin(&)} function
+            lappend outputs [$port bus_name] [string map {* && + ||} $function] $inputs
+        }
+        $ports finish
+    }
+    set functions_of($master) $outputs
+    return $outputs
+}
+
+# The value of a function whatever its unknown inputs are, or "" if it depends on them.
+proc settle {function known unknown} {
+    array set pin $known
+    set result ""
+    for {set combination 0} {$combination < (1 << [llength $unknown])} {incr combination} {
+        set bit 0
+        foreach name $unknown {
+            set pin($name) [expr {($combination >> $bit) & 1}]
+            incr bit
+        }
+        set value [expr $function]
+        if {$result eq ""} {
+            set result $value
+        } elseif {$value != $result} {
+            return ""
+        }
+    }
+    return $result
+}
+
 # Up one half of a stripe and down the other, in bands that alternate in x, so
 # that a chain starts and ends at the south edge where its pins are.
 proc serpentine {flops band} {
@@ -102,6 +145,7 @@ dict set chains $core_chains [serpentine [dict get $domains clk_ring] $band]
 # SYNCHRONISERS
 # A first stage is followed in its chain by its own second stage, so that its
 # output reaches no other flop and never a scan port.
+set synchroniser_flops {}
 foreach prefix $synchronisers {
     set first [$block findInst $prefix.first_stage_reg]
     if {$first eq "NULL"} { error "stitch: no first stage in $prefix" }
@@ -121,6 +165,7 @@ foreach prefix $synchronisers {
         }
     }
     if {$second eq ""} { error "stitch: no second stage behind [$first getName]" }
+    lappend synchroniser_flops $first $second
     dict for {chain flops} $chains {
         set at [lsearch -exact $flops $second]
         if {$at >= 0} { dict set chains $chain [lreplace $flops $at $at] }
@@ -130,6 +175,88 @@ foreach prefix $synchronisers {
         if {$at >= 0} { dict set chains $chain [linsert $flops [expr {$at + 1}] $second] }
     }
     puts "stitch: [$second getName] follows [$first getName]"
+}
+
+# KNOWN AFTER RESET
+# Both reset ports are held low with every other input unknown, and the known
+# values are carried through the logic and, in functional mode, through the
+# flops. A flop reached this way holds a known value once the reset has passed
+# its synchroniser and the reset register.
+array set level {}
+set pending {}
+foreach port {rst_n rst_ring_n} {
+    set net [[$block findBTerm $port] getNet]
+    set level($net) 0
+    lappend pending $net
+}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach {output function inputs} [cell_functions [[$inst getMaster] getName]] {
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL"} continue
+        set level($net) [expr $function]
+        lappend pending $net
+    }
+}
+set reset_level {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set results {}
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] ne "D"} continue
+            dict set reset_level $inst [expr {!$level($net)}]
+            lappend results QN [expr {!$level($net)}]
+        } else {
+            foreach {output function inputs} [cell_functions $master] {
+                set known {}
+                set unknown {}
+                foreach name $inputs {
+                    set input_net [[$inst findITerm $name] getNet]
+                    if {$input_net ne "NULL" && [info exists level($input_net)]} {
+                        lappend known $name $level($input_net)
+                    } else {
+                        lappend unknown $name
+                    }
+                }
+                set value [settle $function $known $unknown]
+                if {$value ne ""} { lappend results $output $value }
+            }
+        }
+        foreach {output value} $results {
+            set output_net [[$inst findITerm $output] getNet]
+            if {$output_net eq "NULL" || [info exists level($output_net)]} continue
+            set level($output_net) $value
+            lappend pending $output_net
+        }
+    }
+}
+puts "stitch: [dict size $reset_level] scan flops are set by the resets"
+
+# CHAIN TAILS
+# Each chain ends on the flop nearest its south end that the reset sets, so
+# that scan_out is known in functional mode from the end of reset. The chains
+# keep their flops, and with them their lengths.
+dict for {chain flops} $chains {
+    lassign [centre [lindex $flops end]] end_x end_y
+    set tail ""
+    foreach flop $flops {
+        if {![dict exists $reset_level $flop] || $flop in $synchroniser_flops} continue
+        lassign [centre $flop] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$tail eq "" || $distance < $tail_distance} {
+            set tail $flop
+            set tail_distance $distance
+        }
+    }
+    if {$tail eq ""} { error "stitch: chain $chain holds no flop that the reset sets" }
+    set at [lsearch -exact $flops $tail]
+    dict set chains $chain [linsert [lreplace $flops $at $at] end $tail]
+    puts [format "stitch: chain %d ends on %s, %.1f um from the serpentine end, scan_out %d after reset" \
+        $chain [$tail getName] [expr {$tail_distance / double([$block getDbUnitsPerMicron])}] [dict get $reset_level $tail]]
 }
 
 # TIE CELLS
@@ -171,11 +298,19 @@ dict for {name net} $ties {
 puts "stitch: $removed tie cells removed"
 
 # STITCHING
+# Each chain meets a buffer beside its scan_in pin and leaves through one.
 set buffer_master [$db findMaster $scan_out_buffer]
 set report [open $::env(STAGE_DIR)/scan_chains.txt w]
 puts $report "# chain position flop; chains 0 to 6 on clk, chain 7 on clk_ring, shift order from scan_in"
 dict for {chain flops} $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_in${chain}_buffered]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in${chain}_buffer]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $previous
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+    $buffer setPlacementStatus PLACED
     set position 0
     foreach flop $flops {
         [$flop findITerm SI] connect $previous

@@ -1,0 +1,69 @@
+source $::env(ROOT)/flow/lib/platform.tcl
+source $::env(ROOT)/flow/lib/corners.tcl
+source $::env(ROOT)/flow/ascidian/settings.tcl
+source $::env(ROOT)/flow/ascidian/settings_finish.tcl
+source $::env(ROOT)/flow/lib/clock_branch.tcl
+
+open_corner_stage 10_detail_route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+# EXTRACTED PARASITICS
+foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/10_detail_route.spef }
+report_slack "eco: extracted"
+report_hold_classes "eco: extracted"
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# REPAIR
+# Only new and resized cells may move, so every other cell is locked while
+# the placement is legalized.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+report_buffer_counts "eco: after repair"
+
+if {[llength $changed]} {
+    # ROUTING OF THE CHANGED NETS
+    global_route -start_incremental
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+    detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco.rpt -verbose 1
+}
+
+global_connect
+check_supply_pins
+save_stage 11_eco

@@ -1,0 +1,349 @@
+# ARRIVALS
+# Clock arrival at a pin, in ps at one corner, midway between early and late.
+proc arrival_ps {pin_name corner {clock clk}} {
+    set pin [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} { error "no $clock arrival at $pin_name" }
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc register_mean_ps {corner {clock clk}} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {[dict get $means $corner] * 1e12}]
+}
+
+# From global routing on, new cells are legalized and routed before each
+# measurement, inside an incremental global route that stays open.
+set clock_estimate placement
+set stage_label cts
+
+proc refresh_timing {} {
+    if {$::clock_estimate eq "global_routing"} {
+        detailed_placement -max_displacement $::legalize_displacement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        sta::worst_slack_cmd max
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+}
+
+# NEW CELLS
+proc add_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc add_clock_buffer {name master in_net out_net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    return $inst
+}
+
+# One more buffer in front of an input pin, beside the pin's cell.
+proc pad_input {iterm prefix master} {
+    global pad_count
+    incr pad_count
+    while {[[ord::get_db_block] findInst ${prefix}_$pad_count] ne "NULL"} { incr pad_count }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set padded [add_clock_net ${prefix}_net_$pad_count]
+    set location [$inst getLocation]
+    $iterm disconnect
+    $iterm connect $padded
+    add_clock_buffer ${prefix}_$pad_count $master $net $padded [lindex $location 0] [lindex $location 1]
+}
+set pad_count 0
+
+proc is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend sinks {*}[clock_sinks_below [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# GATED SUBTREES
+# Each core clock gate's registers are compared with the latest subtree, and an
+# early subtree is delayed at its gate's clock input by whole buffers.
+proc gate_means {} {
+    set means {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pins {}
+        foreach sink [clock_sinks_below [[$inst findITerm GCLK] getNet]] {
+            lappend pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
+        if {![llength $pins]} continue
+        if {[catch {arrival_ps [lindex $pins 0] SS}]} continue
+        set total 0.0
+        foreach pin $pins { set total [expr {$total + [arrival_ps $pin SS]}] }
+        dict set means [$inst getName] [list [expr {$total / [llength $pins]}] [llength $pins]]
+    }
+    return $means
+}
+
+proc balance_gated_subtrees {clock step} {
+    refresh_timing
+    set means [gate_means]
+    set latest 0.0
+    dict for {gate entry} $means { set latest [expr {max($latest, [lindex $entry 0])}] }
+    for {set round 0} {$round < 2} {incr round} {
+        if {$round} { set means [gate_means] }
+        set added 0
+        dict for {gate entry} $means {
+            lassign $entry mean count
+            set buffers [expr {round(($latest - $mean) / $step)}]
+            puts [format "%s: gate %s, %d registers at %.1f ps, latest subtree %.1f ps, %d delay buffers" \
+                $::stage_label $gate $count $mean $latest $buffers]
+            set iterm [[[ord::get_db_block] findInst $gate] findITerm CLK]
+            for {set index 0} {$index < $buffers} {incr index} {
+                pad_input $iterm gate_delay $::clock_delay_buffer
+                incr added
+            }
+        }
+        if {!$added} break
+        refresh_timing
+    }
+}
+
+# SRAM CLOCK BRANCH
+# Tap, delay line, branch root, one driver a row, one a half row, and one for
+# each SRAM in its pin channel.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    return [list $x $y]
+}
+
+proc clock_tap_net {clock_port} {
+    set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+    while 1 {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} { return $net }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            return [list [$box xMin] [$box yMin]]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc build_sram_branch {pins} {
+    global sram_channels sram_clock_lead sram_clock_window
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+    # Channels: pins of facing SRAMs lie one pin channel apart.
+    set rows {north {} south {}}
+    foreach iterm $pins {
+        lassign [pin_location $iterm] x y
+        dict lappend rows [expr {$y > $middle ? "north" : "south"}] [list $x $y $iterm]
+    }
+    set sram_channels {}
+    set gap [expr {round(($::pin_channel + 1.0) * $dbu)}]
+    dict for {row entries} $rows {
+        set groups {}
+        set group {}
+        set last ""
+        foreach entry [lsort -integer -index 0 $entries] {
+            if {$last ne "" && [lindex $entry 0] - $last > $gap} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+            set last [lindex $entry 0]
+        }
+        lappend groups $group
+        dict set sram_channels $row $groups
+    }
+
+    # Drivers, from the channels up.
+    set tap [clock_tap_net clk]
+    lassign [net_driver_location $tap] tap_x tap_y
+    set root_net [add_clock_net sram_clock_root_net]
+    set delay_net [add_clock_net sram_clock_delay_net]
+    add_clock_buffer sram_clock_delay_0 $::clock_delay_buffer $tap $delay_net $tap_x $tap_y
+    add_clock_buffer sram_clock_root $::clock_trunk_buffer $delay_net $root_net $tap_x $tap_y
+    set row_points {}
+    set channel_drivers {}
+    dict for {row groups} $sram_channels {
+        set row_net [add_clock_net sram_clock_${row}_net]
+        set half [expr {([llength $groups] + 1) / 2}]
+        set trunk_points {}
+        foreach side {west east} members [list [lrange $groups 0 $half-1] [lrange $groups $half end]] {
+            set trunk_net [add_clock_net sram_clock_${row}_${side}_net]
+            set channel_points {}
+            # Each SRAM clock pin, 25 fF, gets its own driver in the channel
+            # mouth. The north channels have no rows, so the wire from there
+            # to the pins runs the height of the row.
+            foreach group $members {
+                foreach entry $group {
+                    lassign $entry x y iterm
+                    set y [expr {$row eq "north" ? $y - 3 * $dbu : $y + 2 * $dbu}]
+                    set index [llength $channel_drivers]
+                    set channel_net [add_clock_net sram_clock_pin_${index}_net]
+                    set driver [add_clock_buffer sram_clock_pin_$index $::sram_channel_buffer $trunk_net $channel_net $x $y]
+                    $iterm connect $channel_net
+                    lappend channel_drivers [list $driver [list $iterm]]
+                    lappend channel_points [list $x $y]
+                }
+            }
+            lassign [centroid $channel_points] x y
+            set y [expr {$row eq "north" ? [$core yMax] - 45 * $dbu : [$core yMin] + 46 * $dbu}]
+            add_clock_buffer sram_clock_${row}_${side} $::clock_trunk_buffer $row_net $trunk_net $x $y
+            lappend trunk_points [list $x $y]
+        }
+        lassign [centroid $trunk_points] x y
+        add_clock_buffer sram_clock_${row} $::clock_trunk_buffer $root_net $row_net $x $y
+    }
+
+    detailed_placement -max_displacement $::legalize_displacement
+    trim_sram_branch
+}
+
+# Delay buffers at the branch root bring the latest SRAM pin up to the window,
+# and trims in front of single drivers bring the early ones into it.
+proc trim_sram_branch {} {
+    global sram_clock_lead sram_clock_window
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[string match sram_clock_pin_* [$inst getName]] && [[$inst getMaster] getName] eq $::sram_channel_buffer} {
+            lappend drivers $inst
+        }
+    }
+    refresh_timing
+    set target [expr {[register_mean_ps SS] - $sram_clock_lead}]
+    set step 25.0
+    set added 0
+    set root_input [[$block findInst sram_clock_root] findITerm A]
+    for {set round 0} {$round < 40} {incr round} {
+        set latest [tcl::mathfunc::max {*}[dict values [sram_arrivals]]]
+        if {$latest + $step > $target + $sram_clock_window} break
+        pad_input $root_input sram_clock_delay $::clock_delay_buffer
+        incr added
+        refresh_timing
+        set step [expr {max(5.0, [tcl::mathfunc::max {*}[dict values [sram_arrivals]]] - $latest)}]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set padded 0
+        set arrivals [sram_arrivals]
+        foreach driver $drivers {
+            set sram_pin ""
+            foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+                if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { set sram_pin $iterm }
+            }
+            set name "[[$sram_pin getInst] getName]/clk"
+            if {[dict get $arrivals $name] >= $target - $sram_clock_window} continue
+            pad_input [$driver findITerm A] sram_clock_trim $::clock_delay_buffer
+            incr padded
+        }
+        if {!$padded} break
+        incr added $padded
+        refresh_timing
+    }
+    puts [format "%s: SRAM target %.1f ps at SS (registers' mean less %.1f), window %.1f ps, %d delay and trim buffers added" \
+        $::stage_label $target $sram_clock_lead $sram_clock_window $added]
+}
+
+proc sram_arrivals {{corner SS}} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        dict set arrivals [$inst getName]/clk [arrival_ps [$inst getName]/clk $corner]
+    }
+    return $arrivals
+}
+
+proc report_sram_arrivals {label} {
+    foreach corner {SS FF} {
+        set mean [register_mean_ps $corner]
+        set leads {}
+        dict for {pin arrival} [sram_arrivals $corner] {
+            lappend leads [expr {$mean - $arrival}]
+        }
+        puts [format "%s: %s registers' mean %.1f ps, SRAM clock lead %.1f to %.1f ps" $label $corner $mean \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+}
+
+# HOLD CLASSES
+# Hold misses by endpoint: SRAM inputs, scan inputs (shift paths), and register
+# data inputs fed from the same unit or from another one.
+proc unit_of {name} {
+    if {[regexp {^(u_[a-z_]+)} $name -> unit]} { return $unit }
+    if {[regexp {^(g_[a-z]+)} $name -> unit]} { return $unit }
+    return top
+}
+
+proc report_hold_classes {label} {
+    set classes {sram 0 scan 0 unit 0 across 0 port 0}
+    foreach corner {FF SS} {
+        set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+        set counts {sram 0 scan 0 unit 0 across 0 port 0}
+        foreach end $ends {
+            set to [get_full_name [get_property $end endpoint]]
+            set from [get_full_name [get_property $end startpoint]]
+            if {[regexp {u_macro/} $to]} {
+                dict incr counts sram
+            } elseif {[regexp {/SI$} $to]} {
+                dict incr counts scan
+            } elseif {![regexp {/} $from] || ![regexp {/} $to]} {
+                dict incr counts port
+            } elseif {[unit_of $from] eq [unit_of $to]} {
+                dict incr counts unit
+            } else {
+                dict incr counts across
+            }
+        }
+        puts "$label: $corner hold misses [llength $ends], by class $counts"
+    }
+}
+
+proc report_buffer_counts {label} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^(hold|place|wire|rebuffer|split|clkbuf|clkload|delaybuf|gate_delay|sram_clock|input|output)} $name -> kind]} {
+            dict incr counts $kind
+        }
+    }
+    puts "$label: buffers by kind $counts"
+}
