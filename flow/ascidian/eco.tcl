@@ -61,7 +61,29 @@ if {[llength $changed]} {
     }
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-    detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco.rpt -verbose 1
+
+    # The router can stop on a pin without an access point (DRT-1231), also
+    # on a net that was not touched. That pin's nets lose their wires too, and
+    # the route starts again.
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco.rpt -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin_name] || $attempt == 6} { error $message }
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 $split-1]]
+        if {$inst eq "NULL"} { error "eco: $pin_name names no instance" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco: attempt $attempt stopped at $pin_name, its nets are routed again"
+    }
 }
 
 global_connect
