@@ -40,27 +40,27 @@ puts "eco: [llength $changed] cells added or resized"
 report_buffer_counts "eco: after repair"
 
 if {[llength $changed]} {
-    # ROUTING OF THE CHANGED NETS
+    # ROUTING
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement $legalize_displacement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
     }
     check_placement -verbose
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+    # Routed incrementally, the touched nets left some 570 markers that no
+    # iteration removed, so every signal net loses its wires and is routed
+    # again on the kept global routes.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+    puts "eco: [llength $changed] changed cells, $cleared nets routed again"
 
     # The router can stop on a pin without an access point (DRT-1231), also
     # on a net that was not touched. That pin's nets lose their wires too, and
