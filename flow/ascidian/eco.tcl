@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_mode func
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
 
@@ -24,6 +25,10 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # the placement is legalized.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+# The incremental global route must be open before the repair, so that the
+# nets that the repair makes get routes; opened after it, it left 232 of them
+# without any, and the router without them.
+global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -41,17 +46,16 @@ report_buffer_counts "eco: after repair"
 
 if {[llength $changed]} {
     # ROUTING
-    global_route -start_incremental
     detailed_placement -max_displacement $legalize_displacement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
     }
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+    global_route -end_incremental
 
     # Routed incrementally, the touched nets left some 570 markers that no
-    # iteration removed, so every signal net loses its wires and is routed
-    # again on the kept global routes.
+    # iteration removed, so every signal net loses its wires and the design
+    # is routed again, globally first, so that every net has its guides.
     set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -61,6 +65,7 @@ if {[llength $changed]} {
         incr cleared
     }
     puts "eco: [llength $changed] changed cells, $cleared nets routed again"
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/congestion_eco.rpt
 
     # The router can stop on a pin without an access point (DRT-1231), also
     # on a net that was not touched. That pin's nets lose their wires too, and
@@ -85,6 +90,8 @@ if {[llength $changed]} {
         puts "eco: attempt $attempt stopped at $pin_name, its nets are routed again"
     }
 }
+
+if {![llength $changed]} { global_route -end_incremental }
 
 global_connect
 check_supply_pins
