@@ -199,12 +199,70 @@ analysed attempts on the placed database (run record of the first full pass).
      - M7 in pairs at the full 30%, M5 straps over the lanes (17% of M5
        there) and wide M5 over the SRAMs, M6 across the core and in the die
        margins.
-     - ``signoff`` ir on the next full pass (not yet run); the flow's IR
-       figure on the floorplan's grid
+     - closure run: ``signoff`` ir 1.39% VDD and 1.45% VSS; the flow's IR
+       figure on the placed grid
    * - 21
      - moderate
      - The new M5 straps take 17% of the lanes' north-south tracks and fill M5
        over the SRAMs, so SRAM pin wiring must climb in the channels; the
        placement's congestion estimate rose from 1.098 to 1.144.
-     - None yet; judged at global route of the next pass.
-     - global-route overflow of the next full pass (not yet run)
+     - None needed: global routing converged without overflow (16.05% of
+       the resources; M5 10.9%, M6 13.5%).
+     - closure run: global-route congestion report
+
+Review of the first full pass
+-----------------------------
+
+The routed layout of the first full pass was read against its own sign-off
+run. The findings and their fixes are answered by the closure run, whose
+record gives the figures (run record of the closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 22
+     - serious
+     - The SRAM clock pins were balanced to the registers' mean (477 to
+       571 ps against 497 ps at SS), not to the registers that talk to them.
+       The late ones gave the hold misses at FF on SRAM data inputs and most
+       of the hold buffers.
+     - The SRAMs get a clock branch of their own, trimmed to a lead of
+       60 ps +-15 at SS ahead of the registers' mean, derived from the
+       macro's setup and hold and the paths into and out of it
+       (specification, section Clock tree).
+     - closure run: SRAM leads at SS and FF after global routing and on the
+       extracted layout; hold misses on SRAM inputs by class
+   * - 23
+     - serious
+     - 8,151 hold buffers, about one instance in eight.
+     - The causes are removed by class: the SRAM lead (row 22), scan chains
+       reordered after the tree so that neighbours share a leaf buffer,
+       gated subtrees balanced at their gates, and no hold repair on the tree
+       builder's estimate. A 5 ps margin at global route, the rest on
+       extracted parasitics in the ECO stage.
+     - closure run: hold buffers by stage and endpoint class
+   * - 24
+     - moderate
+     - Port-register skew of 60 of the 62.5 ps allowed leaves no margin for
+       the grid change.
+     - Gated subtrees balanced to the latest one after the tree.
+     - closure run: sign-off clocks, port skew at SS, TT and FF
+   * - 25
+     - moderate
+     - The committed grid was not the grid of the judged layout, so figures
+       of the old grid stood for the committed flow.
+     - The closure run routes and judges the committed grid; the README
+       gives only that run's figures.
+     - closure run: sign-off ir and drc
+   * - 26
+     - minor
+     - One clock-buffer size (BUFx12) for root, trunk and leaves.
+     - The tree builder chooses BUFx4 to BUFx12 by load, BUFx12 at the root
+       and the SRAM trunks, BUFx6f for each SRAM pin and BUFx4 for delay.
+     - closure run: clock cells by size in the record

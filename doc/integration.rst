@@ -10,8 +10,12 @@ edge, and the supply enters as M7 straps on the north and south edges. The
 monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
-that ``make views`` wrote from the routed layout of the first full pass
-(``020887a``). They will be replaced by those of the release run.
+that ``make views`` wrote from the routed layout of the closure run (commit
+``ddf11b1``). The sign-off of that layout found 232 open signal nets left by
+its ECO, so these views come from a layout that is not signed off. The ECO was
+then fixed and run again (``b40e504``): pins and supply ends are the same, and
+its timing misses are given in the README. The timing tables below were not
+refitted to that layout.
 
 Views
 -----
@@ -76,7 +80,7 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the first full pass.
+Positions are the pin centres in the layout of the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +121,7 @@ Supply
 ``VDD`` and ``VSS`` are the ends of the M7 straps, 0.544 um wide and 1.0 um
 deep, at both the north and the south edge. M7 is the top layer of the SoC's
 stack, so the top's grid meets them in M7 at the block's edge, with straps on
-the same x positions.
+the same x positions. Positions are strap centres.
 
 .. list-table::
    :header-rows: 1
@@ -126,33 +130,32 @@ the same x positions.
      - north edge
      - south edge
    * - ``VDD``
-     - 61 ends, x = 5.44 to 290.14 um
-     - 65 ends, x = 5.44 to 309.09 um
+     - 65 ends, x = 3.90 to 290.62 um
+     - 69 ends, x = 3.90 to 308.54 um
    * - ``VSS``
-     - 62 ends, x = 3.07 to 292.51 um
-     - 65 ends, x = 3.07 to 306.72 um
+     - 65 ends, x = 3.28 to 290.00 um
+     - 69 ends, x = 3.28 to 307.92 um
 
-No strap enters the keep-out column from the north. The first full pass drew
-152 mW in the workload at SS, so each net carries about 241 mA at 0.63 V, on
-average 1.9 mA a strap end. The figure is an estimate: 144 mW of it is the
+No strap enters the keep-out column from the north. The closure run drew
+151 mW in the workload at SS, so each net carries about 240 mA at 0.63 V, on
+average 1.8 mA a strap end. The figure is an estimate: 144 mW of it is the
 SRAMs' power from their typical-only Liberty models.
 
 The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
-``ir`` check of ``signoff`` on the release layout, which holds every strap end
-at the ideal supply and loads the grid with the workload's power at SS. The
-specification allows the block 3% a rail. The first full pass dropped 3.95%
-(24.9 mV) on VDD and 3.78% (23.8 mV) on VSS, which is over that limit and
-stands as an open item. The grid has since been reworked and drops about 2.1%
-and 2.0% on its own placement, not yet routed. Both figures are estimates for
-the same reason as the power.
+``ir`` check of ``signoff``, which holds every strap end at the ideal supply
+and loads the grid with the workload's power at SS. The specification allows
+the block 3% a rail. The closure run (``b40e504``) dropped 1.39% (8.75 mV) on
+VDD and 1.45% (9.11 mV) on VSS, worst near the lanes' clock buffers in the
+middle of the block. Both figures are estimates for the same reason as the
+power.
 
 Keep-out
 --------
 
 The keep-out covers x = 293.20 to 313.20 um and y = 157.12 to 177.12 um. The
 layout holds no cell and no metal there, pins and grid included. In the GDS of
-the first full pass only two shapes reach into it: the die outline (235/0) and
+the closure run only two shapes reach into it: the die outline (235/0) and
 the keep-out's placement blockage, which the DEF reader streams onto 26/0, a
 layer outside the kit's map. The SoC's GDS merge must drop or map that layer.
 
@@ -178,14 +181,14 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 370 to 549 ps
-     - 240 to 382 ps
+     - 340 to 530 ps
+     - 222 to 356 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - 126 to 156 ps
-     - 79 to 98 ps
+     - 126 to 154 ps
+     - 80 to 97 ps
 
 ``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
 ``clk_ring`` is asynchronous to it. The block has its own synchronisers for the
@@ -193,9 +196,10 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 473 ps (``clk``) and 182 ps
-(``clk_ring``) at SS, and 300 ps and 107 ps at FF, with the signed-off
-constraints. The top's tree balances the block's clock pin to that mean.
+which the port budgets count from, was 445 ps (``clk``) and 182 ps
+(``clk_ring``) at SS, and 277 ps and 107 ps at FF, with the signed-off
+constraints on the closure run's layout (``b40e504``). The top's tree
+balances the block's clock pin to that mean.
 
 Port timing
 -----------
@@ -216,34 +220,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -238 to -156 ps
-     - 271 to 383 ps
-     - -165 to -144 ps
-     - 209 to 242 ps
+     - -234 to -199 ps
+     - 300 to 371 ps
+     - -168 to -121 ps
+     - 205 to 225 ps
    * - ``clu_ready``
-     - 214 ps
-     - 296 ps
-     - 67 ps
-     - 221 ps
+     - 212 ps
+     - 297 ps
+     - 68 ps
+     - 215 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - -3.5 to 517 ps
-     - 55 to 74 ps
-     - -14 to 288 ps
-     - 38 to 54 ps
+     - 26 to 420 ps
+     - 39 to 57 ps
+     - 2.8 to 246 ps
+     - 35 to 39 ps
    * - ``scan_in[6:0]``
-     - -288 to -150 ps
-     - 255 to 390 ps
-     - -178 to -83 ps
-     - 150 to 245 ps
+     - -260 to -27 ps
+     - 162 to 359 ps
+     - -161 to 27 ps
+     - 71 to 220 ps
    * - ``scan_in[7]``
-     - -47 ps
-     - 114 ps
-     - -41 ps
-     - 77 ps
+     - -45 ps
+     - 108 ps
+     - -29 ps
+     - 65 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -442 ps, -91 ps
+     - -292 ps, -59 ps
      - not checked
-     - -276 ps, -63 ps
+     - -187 ps, -42 ps
      - not checked
 
 .. list-table::
@@ -253,24 +257,24 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 656 to 770 ps
-     - 390 to 448 ps
+     - 668 to 774 ps
+     - 386 to 442 ps
    * - ``clu_*`` outputs
-     - 487 to 597 ps
-     - 310 to 368 ps
+     - 512 to 627 ps
+     - 317 to 383 ps
    * - ``ring_out``
-     - 309 to 376 ps
-     - 189 to 220 ps
+     - 328 to 386 ps
+     - 190 to 222 ps
    * - ``scan_out[6:0]``
-     - 511 to 725 ps
-     - 323 to 503 ps
+     - 500 to 735 ps
+     - 314 to 496 ps
    * - ``scan_out[7]``
-     - 242 to 275 ps
-     - 143 to 162 ps
+     - 244 to 277 ps
+     - 149 to 169 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
-long wires from their last flops. The slowest, ``scan_out[6]``, gains about
-4.7 ps a fF of load at SS.
+long wires from their last flops. The slowest, ``scan_out[5]``, gains about
+4.5 ps a fF of load at SS.
 
 How the models are made and used:
 
@@ -353,7 +357,11 @@ What the views were checked against
 ``make check-views`` runs the checks below on ``build/views`` and the final
 layout they were written from. ``make check-views-selftest`` shows the first
 two failing on copies with one fault each, and ``make check-selftest`` does the
-same for the other two. Results on the views of the first full pass:
+same for the other two. On the views of the closure run (``b40e504``) all
+four passed: the LEF with 223 signal pins and 268 supply ends, the timing
+models against full STA at SS and FF (every port within 0.8 ps, tolerance 5 ps), the
+GDS, and the grid (M6 18.3%, M7 29.8%). The results below are the more
+detailed ones on the views of the first full pass:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +407,7 @@ checks:
   figures), and output loads below 5 fF or above 80 fF;
 - ``shift`` mode and the typical corner, for which there is no model;
 - antenna data, which the abstract does not carry;
-- the keep-out in the GDS, which was inspected once on the first full pass
+- the keep-out in the GDS, which was inspected once on the closure run
   (section Keep-out) and is not held by a check.
 
 Any figure through an SRAM rests on its typical-only model and is an estimate.

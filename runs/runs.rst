@@ -37,3 +37,43 @@ corner named. Area is the core.
      - 1 router marker; 53,411 V6 spacing markers in the grid
      - 53,374
      - 2026-12-25-first-full-pass.rst
+   * - clock and hold trial (tree only, SRAM lead 40, chains by location)
+     - working tree after ``9c0b69e``
+     - clock tree and repair
+     - +8.5 (placement estimate)
+     - 0
+     - -19.6 (FF); 5,245 hold buffers
+     - not routed
+     - not routed
+     - 53,374
+     - 2026-12-25-closure.rst, sections Clock tree and Hold buffers
+   * - closure flow, global route
+     - ``48afba7``
+     - global route and repair
+     - -16.3 (global routes)
+     - -320.7
+     - +1.1 (FF); 733 hold buffers
+     - 0 (16.05%)
+     - not routed
+     - 53,374
+     - 2026-12-25-closure.rst
+   * - closure flow, incremental ECO (six threads)
+     - ``1c0f4ac``
+     - routed, ECO, GDS, complete sign-off
+     - +6.4 (extracted)
+     - 0
+     - +3.1 (SS), +5.0 (FF)
+     - 0
+     - 0 deck markers; 570 router markers and 50 open nets after the ECO
+     - 53,374
+     - 2026-12-25-closure.rst, section Routing
+   * - closure run
+     - ``ddf11b1``, ECO on ``b40e504``
+     - routed, ECO, GDS, views, complete sign-off, own checks
+     - -52.6 (extracted)
+     - -2,801
+     - -14.6 (FF); 1,223 hold buffers
+     - 0
+     - 0 deck violations, 0 router markers
+     - 53,374
+     - 2026-12-25-closure.rst

@@ -10,56 +10,76 @@ at 800 MHz, with 21 SRAM macros.
 
 ![Routed ascidian](runs/layout.png)
 
-The routed layout of the first full pass (commit `020887a`): the raw-store and
+The routed layout of the closure run (commit `b40e504`): the raw-store and
 histogram macros along the north edge, the sorted store along the south edge,
 the label, queue and sums macros in staggered pairs at the east end, the
 standard cells in the middle band and the keep-out in the northeast corner.
 Drawn from the GDS by `flow/lib/picture.py`.
 
-The block is **not signed off**. The first complete sign-off run judged every
-check of the routed layout once. Setup, function, equivalence, LVS and the
-power figures pass; hold at FF, IR drop, DRC, clock slew, electrical limits and
-one router marker miss, and each miss stands in `signoff/pending` with its
-figure; the repeat run ends `SIGNOFF OPEN ... 21 passed; open: rtl, routing,
-ir, drc, slack, clocks, electrical`. The RTL is frozen (specification, section
-RTL freeze).
+The block is **not signed off**. The closure run ended `SIGNOFF FAIL ... 26
+passed; failed: slack, electrical`: setup misses by 52.6 ps at SS on 87
+endpoints, hold by 14.6 ps at FF on 72, and 8 pins exceed the slew limit. All
+of these come from the ECO stage's full reroute, which followed its repair
+(run record, section Routing); the ECO before it met setup and hold but left
+open nets. Every miss stands in `signoff/pending` with its figure. Rtl, DRC,
+LVS, routing, IR drop, clocks and all nine own checks (views included) pass. The RTL
+is frozen (specification, section RTL freeze).
 
 ## Targets and results
 
-Figures from the sign-off run of the first full pass (commit `020887a`) unless
-the row names another run.
+Every figure comes from the closure run unless the row names another run: a
+clean clone of commit `ddf11b1` built by `make signoff SIGNOFF_ARGS=--record` at
+eight threads through detailed routing, then, after the ECO fix of commit
+`b40e504`, the same command in that clone from the ECO stage on (run record
+`runs/2026-12-25-closure.rst`). It is therefore not yet the single clean run
+that closure asks for.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | bench, `020887a` |
-| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +4.7 ps | first full pass, `020887a` |
-| hold at SS and FF | >= 0 | +19.5 ps at SS, **-14.5 ps at FF** (17 SRAM inputs) | first full pass, `020887a` |
-| outline | about 1.8:1, long side east-west | die 313.20 x 177.12 um, core aspect 1.787 | trial netlist, `fd15c85` |
-| utilization | 46% at the floorplan | 45.75% at the floorplan, 49.0% routed | first full pass, `020887a` |
-| static IR drop | 3% a rail | **3.95% VDD, 3.78% VSS**; 2.10% and 2.00% estimated for the new grid, not routed | first full pass, `020887a`; grid rework, next commit |
-| M6 / M7 tracks taken by the grid | 20% / 30% | 9.6% / 29.5%; new grid 17.9% / 29.8% | first full pass, `020887a` |
-| signal and supply layers | M7 at most | no shape above M7 in the GDS | own check, `020887a` |
-| SLVT share | 28% of instances | 0.6% | own check, `020887a` |
-| instances | about 50,000 | 67,758 (65,916 placed cells, 21 macros) | first full pass, `020887a` |
-| DRC, routing | no marker | **53,411 V6 spacing markers** in the grid's vias; **1 router marker** | first full pass, `020887a` |
-| clock-pin slew at TT | 60 ps | **77.6 ps** on one pin | first full pass, `020887a` |
-| port-register skew | 5% of the period | 60 ps of 62.5 ps | first full pass, `020887a` |
-| power on the workload | | 152 mW | first full pass, `020887a` |
-| bench, coverage, mutants, gate simulation, equivalence, LVS | pass | pass; 100% lines, 98.9% branches; 28 of 30 and 19 of 20 mutants | first full pass, `020887a` |
+| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: closure run; worst frame: bench of the first pass, RTL unchanged |
+| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | **-52.6 ps** (87 endpoints); +6.4 ps before the ECO's reroute | closure run, `b40e504`; incremental ECO, `1c0f4ac` |
+| hold at SS and FF | >= 0 | +6.7 ps at SS, **-14.6 ps at FF** (72 endpoints) | closure run, `b40e504` |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every port | **8 pins over 320 ps at SS** (worst 507 ps); capacitance and port buffers pass | closure run, `b40e504` |
+| outline | about 1.8:1, long side east-west | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787 | closure run |
+| utilization | 46% at the floorplan | 45.75% at the floorplan, 47.7% routed | closure run |
+| static IR drop at the workload's power | 3% a rail | 1.39% VDD (8.75 mV), 1.45% VSS (9.11 mV) | closure run, `b40e504` |
+| M6 / M7 tracks taken by the grid | 20% / 30% | 18.3% / 29.8% | closure run |
+| signal and supply layers | M7 at most | no shape above M7 in the GDS | closure run |
+| DRC and routing | no class beyond a stock block's, no marker | 0 deck violations, 0 router markers, no open net | closure run, `b40e504` |
+| clock-pin slew at TT | 60 ps | 43.7 ps | closure run |
+| port-register skew | 5% of the period | 27.6 ps of 62.5 ps at SS | closure run |
+| SRAM clock lead | 60 ps +-15 at SS, 5 to 45 ps at FF (specification, Clock tree) | 44.2 to 81.2 ps at SS and 12.2 to 38.2 ps at FF after global routing | closure run |
+| SLVT share | 28% of instances | 0.1% | closure run |
+| instances | about 50,000 | 61,321: 51,858 synthesized cells, 187 ties, 3,985 taps, 593 clock tree, 1,223 hold buffers, 3,271 repair buffers, 183 port buffers, 21 macros | closure run |
+| hold buffers | | 1,223 (first pass 8,151) | closure run |
+| power on the workload | | 151 mW (144 mW of it the SRAMs' typical view) | closure run |
+| bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants | closure run |
 
 ## What is open
 
-- Hold at FF on 17 SRAM data inputs, 12 nets over the slew limit, six inputs
-  without a port buffer, one clock pin over 60 ps and one router marker.
-- The IR drop of the routed pass. The grid has since been reworked (M7 pairs,
-  M5 over the lanes and the SRAMs, M6 across the core) and drops about 2% on
-  its own placement, but has not yet been routed or checked for DRC.
-- 53,411 V6 spacing markers in the grid's M6 to M7 via arrays.
-- The `rtl` check cannot pair 217 registers that synthesis renamed; the final
-  netlist is proved equal to the synthesized one.
-- `scan_out` is unknown after reset in the four-state simulation, because each
-  chain ends on a datapath flop without a reset.
-- The floorplan check cannot read a routed database in this OpenROAD.
+- Setup, hold at FF and slew after the ECO (above). The ECO repairs on the
+  extraction of the detailed route, then reroutes the whole design, so it
+  misses by as much as the reroute moves the wires. The next attempt keeps the
+  global routes of the untouched nets and opens the incremental global route
+  before the repair, so that the repair's new nets get guides (the cause of
+  the open nets of the incremental ECO).
+- One clean `make signoff` from a clean checkout in one go, at a pinned thread
+  count, ending in SIGNOFF PASS: not yet achieved.
+- One mutant survives: the raw-store bank 6 write enable stuck at 1. Each raw
+  word is read once after each write, so no port shows it, but no proof of
+  that has been written.
+- The SRAM clock lead at SS after repair reaches 81 ps on one pin, over the
+  75 ps edge of its window; the lead on the extracted layout is not yet
+  reported.
+- The integration notes still give some figures of earlier layouts (power,
+  IR and the results of the view checks), marked as such.
+
+## Release 1.0
+
+Release 1.0 has not been made. Its run is one `make signoff` from a clean
+checkout that ends in SIGNOFF PASS, followed by `signoff run
+signoff/ascidian.toml --release`; the views and their checks (`make views`,
+`make check-views`) are in place and ran on the closure run's layout.
 
 ## Layout of the repository
 
@@ -70,8 +90,8 @@ the row names another run.
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench; `tb/models/` holds corrected macro and clock-gate models for our own simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/`, `scripts/`, `Makefile` | Tcl flow for Yosys and OpenROAD, by stage |
-| `checks/` | own checks for what `signoff` does not measure |
+| `flow/`, `scripts/`, `Makefile` | Tcl flow for Yosys and OpenROAD, by stage, with the technology setup script `flow/setup.tcl` |
+| `checks/` | own checks for what `signoff` does not measure, and checks of the hand-off views |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | table of runs and their records |
 
@@ -92,18 +112,20 @@ The test command, which CI runs on a clean clone:
 It runs `signoff run signoff/ascidian.toml --only lock,design,bench,coverage,mutants`,
 the model's own checks, the flow through detailed placement with its timing,
 floorplan and constraint checks (each seen to fail on a corrupted input), and
-`signoff run --early` on the placed database. It took 15 minutes at four
-threads on a clean clone.
+`signoff run --early` on the placed database. It passed on a clean clone of
+`ddf11b1` with an empty HOME in about 16 minutes at four threads.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (about 75
-minutes at eight threads), runs the complete `signoff run
-signoff/ascidian.toml` (about 20 minutes) and the own checks in `checks/`
+`make signoff` rebuilds the layout from a clean checkout to GDS, with the ECO
+stage on extracted parasitics, writes the hand-off views, runs the complete
+`signoff run signoff/ascidian.toml` and then the own checks in `checks/`
 (four-state simulation, scan flush, layers in the GDS, grid tracks, SLVT share,
-instance count, clock-tree slew). `make views` writes the hand-off views (GDS,
-abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC) into `build/views/`.
-Other targets: `make synth`, `make floorplan`, `make place` (adds the IR
-figure of the floorplan's grid), `make early`. Stages rerun when the content of
-an input changes.
+instance count, clock-tree slew, floorplan of the routed layout, hand-off
+views). The closure run's stages took 80 minutes to the views at eight threads, and the sign-off about 21 minutes. `make views` writes
+the hand-off views into `build/views/` (GDS, abstract LEF, late and early
+Liberty at SS and FF, netlists with and without supplies, SPEF, SDC); the
+integration notes say how they were checked. Stages rerun when the content of
+an input changes, and the thread count (`THREADS`, default 8) is no part of a
+stage's key.
 
 The level is flat, so timing across levels does not apply: every path is
 timed in the one level, and the whole IR budget is this level's.
