@@ -86,11 +86,12 @@ STREAM_LEFS := $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef $(PLATFORM_DIR)/lef
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# The ECO repairs on extracted parasitics and routes what it changed.
+# The ECO repairs on extracted parasitics and routes what it changed, in as
+# many rounds as settings_finish.tcl gives margins.
 eco: detail-route
 	@$(STAGE) eco "$(STAGE_DIR)/11_eco.odb" $(STAMPS)/detail_route flow/ascidian/eco_extract.tcl flow/ascidian/eco.tcl \
 		flow/ascidian/settings_finish.tcl flow/lib/corners.tcl flow/lib/clock_branch.tcl $(COMMON) $(CONSTRAINTS) \
-		-- sh -c '$(OPENROAD) flow/ascidian/eco_extract.tcl && $(OPENROAD) flow/ascidian/eco.tcl'
+		-- sh -c 'for round in 1 2; do ECO_ROUND=$$round $(OPENROAD) flow/ascidian/eco_extract.tcl && ECO_ROUND=$$round $(OPENROAD) flow/ascidian/eco.tcl || exit 1; done'
 
 final: eco
 	@$(STAGE) final "$(FINAL_DIR)/ascidian.odb $(FINAL_DIR)/ascidian.def $(FINAL_DIR)/ascidian.v" $(STAMPS)/eco \

@@ -4,7 +4,14 @@ source $::env(ROOT)/flow/ascidian/settings.tcl
 source $::env(ROOT)/flow/ascidian/settings_finish.tcl
 source $::env(ROOT)/flow/lib/clock_branch.tcl
 
-open_corner_stage 10_detail_route
+set round $::env(ECO_ROUND)
+set rounds [llength $eco_setup_margins]
+if {$round < 1 || $round > $rounds} { error "eco: round $round, the settings give $rounds" }
+set from [expr {$round == 1 ? "10_detail_route" : "11_eco_[expr {$round - 1}]"}]
+set to [expr {$round == $rounds ? "11_eco" : "11_eco_$round"}]
+set label "eco $round"
+
+open_corner_stage $from
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode func
@@ -15,84 +22,103 @@ set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
 
 # EXTRACTED PARASITICS
-foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/10_detail_route.spef }
-report_slack "eco: extracted"
-report_hold_classes "eco: extracted"
+foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/$from.spef }
+report_slack "$label: extracted"
+report_hold_classes "$label: extracted"
+report_sram_arrivals "$label: extracted"
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# REPAIR
-# Only new and resized cells may move, so every other cell is locked while
-# the placement is legalized.
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-# The incremental global route must be open before the repair, so that the
-# nets that the repair makes get routes; opened after it, it left 232 of them
-# without any, and the router without them.
+# PINS OF EACH ROUTED NET
+# A net keeps its wires unless the repair changed its pins or moved or resized
+# a cell on it.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set routed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set routed [$net getName] [net_pins $net]
+}
+
+# SRAM CLOCK TRIM AND REPAIR
+# The incremental global route is opened before any edit, so that every net
+# that the trim or the repair makes gets a route. Only new and resized cells
+# may move while the placement is legalized.
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
+trim_sram_pins $label
+report_sram_arrivals "$label: trimmed"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin [lindex $eco_setup_margins $round-1]
+repair_timing -hold -hold_margin [lindex $eco_hold_margins $round-1]
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-puts "eco: [llength $changed] cells added or resized"
-report_buffer_counts "eco: after repair"
+puts "$label: [llength $changed] cells added or resized"
+report_buffer_counts "$label: after repair"
+detailed_placement -max_displacement $legalize_displacement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
 
-if {[llength $changed]} {
-    # ROUTING
-    detailed_placement -max_displacement $legalize_displacement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-    }
-    check_placement -verbose
-    global_route -end_incremental
+# ROUTING
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+puts "$label: $cleared routed nets changed, $unrouted nets to route"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
 
-    # Routed incrementally, the touched nets left some 570 markers that no
-    # iteration removed, so every signal net loses its wires and the design
-    # is routed again, globally first, so that every net has its guides.
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-    puts "eco: [llength $changed] changed cells, $cleared nets routed again"
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/congestion_eco.rpt
-
-    # The router can stop on a pin without an access point (DRT-1231), also
-    # on a net that was not touched. That pin's nets lose their wires too, and
-    # the route starts again.
+# The router can stop on a pin without an access point (DRT-1231), also on a
+# net that was not touched. That pin's nets lose their wires too, and the route
+# starts again.
+if {$unrouted} {
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco.rpt -verbose 1
+            detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco_$round.rpt -verbose 1
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} break
         if {![regexp {Pin (\S+) does not have access point} $output -> pin_name] || $attempt == 6} { error $message }
         set split [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 $split-1]]
-        if {$inst eq "NULL"} { error "eco: $pin_name names no instance" }
+        if {$inst eq "NULL"} { error "$label: $pin_name names no instance" }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts "eco: attempt $attempt stopped at $pin_name, its nets are routed again"
+        puts "$label: attempt $attempt stopped at $pin_name, its nets are routed again"
     }
 }
 
-if {![llength $changed]} { global_route -end_incremental }
-
 global_connect
 check_supply_pins
-save_stage 11_eco
+save_stage $to

@@ -32,10 +32,11 @@ set congestion_iterations 50
 
 # ECO ON THE ROUTED LAYOUT
 # Repair on the extracted parasitics, with small margins for the difference
-# between this extraction and the sign-off's.
+# between this extraction and the sign-off's. Each round reroutes only the nets
+# that it changed, and the last one mends what that routing moved.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
-set eco_setup_margin 10          ;# ps, a full reroute follows the repair
-set eco_hold_margin 10           ;# ps
+set eco_setup_margins {10 3}     ;# ps, by round
+set eco_hold_margins {10 3}      ;# ps, by round
 set eco_slew_margin 10           ;# percent
 set eco_cap_margin 10
 

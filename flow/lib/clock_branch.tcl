@@ -347,3 +347,31 @@ proc report_buffer_counts {label} {
     }
     puts "$label: buffers by kind $counts"
 }
+
+# On the extracted layout, a trim buffer delays each SRAM pin that arrives
+# ahead of the window, and a trunk-size driver speeds up each one behind it.
+proc trim_sram_pins {label} {
+    global sram_clock_lead sram_clock_window
+    set block [ord::get_db_block]
+    set target [expr {[register_mean_ps SS] - $sram_clock_lead}]
+    set arrivals [sram_arrivals]
+    set delayed 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![string match sram_clock_pin_* [$inst getName]]} continue
+        set sram_pin ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { set sram_pin $iterm }
+        }
+        if {$sram_pin eq ""} continue
+        set arrival [dict get $arrivals "[[$sram_pin getInst] getName]/clk"]
+        if {$arrival < $target - $sram_clock_window} {
+            pad_input [$inst findITerm A] sram_clock_trim $::clock_delay_buffer
+            incr delayed
+        } elseif {$arrival > $target + $sram_clock_window && [[$inst getMaster] getName] ne $::clock_trunk_buffer} {
+            $inst swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
+            incr resized
+        }
+    }
+    puts [format "%s: SRAM target %.1f ps at SS, %d pins delayed, %d drivers enlarged" $label $target $delayed $resized]
+}
