@@ -91,7 +91,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 eco: detail-route
 	@$(STAGE) eco "$(STAGE_DIR)/11_eco.odb" $(STAMPS)/detail_route flow/ascidian/eco_extract.tcl flow/ascidian/eco.tcl \
 		flow/ascidian/settings_finish.tcl flow/lib/corners.tcl flow/lib/clock_branch.tcl $(COMMON) $(CONSTRAINTS) \
-		-- sh -c 'for round in 1 2; do ECO_ROUND=$$round $(OPENROAD) flow/ascidian/eco_extract.tcl && ECO_ROUND=$$round $(OPENROAD) flow/ascidian/eco.tcl || exit 1; done'
+		scripts/eco_rounds.sh flow/ascidian/eco_route.tcl -- scripts/eco_rounds.sh
 
 final: eco
 	@$(STAGE) final "$(FINAL_DIR)/ascidian.odb $(FINAL_DIR)/ascidian.def $(FINAL_DIR)/ascidian.v" $(STAMPS)/eco \

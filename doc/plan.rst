@@ -649,9 +649,11 @@ buffer.
 
 The registers' mean arrival rises by about 22 ps at SS from the tree
 builder's estimate to global routing, while the SRAM branch's short, straight
-wires keep about their delay. The branch is therefore trimmed twice: after the
-tree on the builder's estimate, which leaves it early, and again on the global
-routes, where trims can only add delay.
+wires keep about their delay. The branch is therefore trimmed three times:
+after the tree on the builder's estimate, which leaves it early, again on the
+global routes, where trims can only add delay, and in each ECO round on the
+extracted layout. There a pin ahead of the window gets a BUFx4 in front of its
+driver, and a pin behind it gets a BUFx12 in place of its BUFx6f.
 
 RTL freeze
 ----------

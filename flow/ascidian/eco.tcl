@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# ROUTING
+# NETS TO ROUTE
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -93,32 +93,4 @@ foreach net [$block getNets] {
 }
 puts "$label: $cleared routed nets changed, $unrouted nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
-
-# The router can stop on a pin without an access point (DRT-1231), also on a
-# net that was not touched. That pin's nets lose their wires too, and the route
-# starts again.
-if {$unrouted} {
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -droute_end_iter $detail_route_iterations -output_drc $report_dir/route_drc_eco_$round.rpt -verbose 1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {![regexp {Pin (\S+) does not have access point} $output -> pin_name] || $attempt == 6} { error $message }
-        set split [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 $split-1]]
-        if {$inst eq "NULL"} { error "$label: $pin_name names no instance" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "$label: attempt $attempt stopped at $pin_name, its nets are routed again"
-    }
-}
-
-global_connect
-check_supply_pins
-save_stage $to
+save_stage ${to}_placed
