@@ -349,7 +349,8 @@ proc report_buffer_counts {label} {
 }
 
 # On the extracted layout, a trim buffer delays each SRAM pin that arrives
-# ahead of the window, and a trunk-size driver speeds up each one behind it.
+# ahead of the window. One behind it gets a trunk-size driver, or, where it
+# has one, loses a trim buffer in front of it.
 proc trim_sram_pins {label} {
     global sram_clock_lead sram_clock_window
     set block [ord::get_db_block]
@@ -357,6 +358,7 @@ proc trim_sram_pins {label} {
     set arrivals [sram_arrivals]
     set delayed 0
     set resized 0
+    set removed 0
     foreach inst [$block getInsts] {
         if {![string match sram_clock_pin_* [$inst getName]]} continue
         set sram_pin ""
@@ -368,10 +370,24 @@ proc trim_sram_pins {label} {
         if {$arrival < $target - $sram_clock_window} {
             pad_input [$inst findITerm A] sram_clock_trim $::clock_delay_buffer
             incr delayed
-        } elseif {$arrival > $target + $sram_clock_window && [[$inst getMaster] getName] ne $::clock_trunk_buffer} {
-            $inst swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
-            incr resized
+        } elseif {$arrival > $target + $sram_clock_window} {
+            set input [$inst findITerm A]
+            set trim [[$input getNet] getFirstOutput]
+            if {$trim ne "NULL"} { set trim [$trim getInst] }
+            if {[[$inst getMaster] getName] ne $::clock_trunk_buffer} {
+                $inst swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
+                incr resized
+            } elseif {$trim ne "NULL" && [string match sram_clock_trim_* [$trim getName]]} {
+                set trimmed [$input getNet]
+                set feed [[$trim findITerm A] getNet]
+                $input disconnect
+                $input connect $feed
+                odb::dbInst_destroy $trim
+                odb::dbNet_destroy $trimmed
+                incr removed
+            }
         }
     }
-    puts [format "%s: SRAM target %.1f ps at SS, %d pins delayed, %d drivers enlarged" $label $target $delayed $resized]
+    puts [format "%s: SRAM target %.1f ps at SS, %d pins delayed, %d drivers enlarged, %d trims removed" \
+        $label $target $delayed $resized $removed]
 }
