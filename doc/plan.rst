@@ -653,7 +653,8 @@ wires keep about their delay. The branch is therefore trimmed three times:
 after the tree on the builder's estimate, which leaves it early, again on the
 global routes, where trims can only add delay, and in each ECO round on the
 extracted layout. There a pin ahead of the window gets a BUFx4 in front of its
-driver, and a pin behind it gets a BUFx12 in place of its BUFx6f.
+driver, and a pin behind it gets a BUFx12 in place of its BUFx6f or, with a
+BUFx12 already, loses one of the trim buffers in front of it.
 
 RTL freeze
 ----------
