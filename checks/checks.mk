@@ -21,7 +21,8 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
-	check-instances check-clock-slew check-floorplan-final own-checks check-selftest check-floorplan-selftest
+	check-instances check-clock-slew check-sram-lead check-floorplan-final own-checks check-selftest \
+	check-floorplan-selftest check-sram-lead-selftest
 
 # OWN SIGN-OFF CHECKS
 # Every check runs on the final views unless its input is given on the command
@@ -51,6 +52,10 @@ check-clock-slew:
 	@$(CHECK_ENV) python3 checks/clock_slew.py $(CHECK_ODB) --jobs $(CHECK_THREADS) \
 		$(if $(SPEF_SS),--spef-ss $(SPEF_SS)) $(if $(SPEF_FF),--spef-ff $(SPEF_FF)) $(if $(SPEF_TT),--spef-tt $(SPEF_TT))
 
+check-sram-lead:
+	@$(CHECK_ENV) ROOT=$(CURDIR) THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_ODB) CHECK_SPEF_SS=$(SPEF_SS) CHECK_SPEF_FF=$(SPEF_FF) \
+		$(CHECK_OPENROAD) checks/sram_lead.tcl
+
 # The floorplan check of the flow, on the final database.
 FLOORPLAN_LOG ?= build/checks/floorplan_final.log
 
@@ -70,7 +75,7 @@ check-floorplan-final:
 own-checks:
 	@passed=0; failed=0; \
 	for check in check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
-			check-instances check-clock-slew check-floorplan-final check-views; do \
+			check-instances check-clock-slew check-sram-lead check-floorplan-final check-views; do \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
@@ -130,4 +135,31 @@ check-floorplan-selftest: $(FLOORPLAN_WORK)/keepout_wire.odb $(FLOORPLAN_WORK)/k
 		fi; \
 	done; \
 	echo "floorplan-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The SRAM lead check passes the final database and fails a copy with three
+# delay buffers in front of one SRAM clock pin, and a run without SPEF.
+SRAM_LEAD_WORK ?= build/checks/selftest/sram_lead
+
+check-sram-lead-selftest:
+	@mkdir -p $(SRAM_LEAD_WORK)
+	@rm -f $(SRAM_LEAD_WORK)/late_pin.odb
+	@$(CHECK_ENV) ROOT=$(CURDIR) THREADS=$(CHECK_THREADS) GOOD_DB=$(CHECK_ODB) BAD_DB=$(SRAM_LEAD_WORK)/late_pin.odb \
+		$(CHECK_OPENROAD) checks/selftest/sram_lead_fault.tcl > $(SRAM_LEAD_WORK)/late_pin.log 2>&1 || \
+		{ echo "sram-lead-selftest: FAIL could not derive the faulty database, see $(SRAM_LEAD_WORK)/late_pin.log"; exit 1; }
+	@passed=0; failed=0; \
+	for entry in "good|$(CHECK_ODB)|$(SPEF_SS)|PASS|every SRAM clock pin" \
+			"late_pin|$(SRAM_LEAD_WORK)/late_pin.odb|$(SPEF_SS)|FAIL|outside" \
+			"no_spef|$(CHECK_ODB)||FAIL|no SPEF at SS"; do \
+		IFS='|'; set -- $$entry; unset IFS; \
+		log=$(SRAM_LEAD_WORK)/case_$$1.log; \
+		$(CHECKS_MAKE) check-sram-lead CHECK_ODB=$$2 SPEF_SS=$$3 SPEF_FF=$(SPEF_FF) > $$log 2>&1; \
+		status=$$?; seen=PASS; [ $$status -ne 0 ] && seen=FAIL; \
+		summary=$$(grep -E '^check-sram-lead: (PASS|FAIL)' $$log | tail -1); \
+		case "$$seen|$$summary" in "$$4|check-sram-lead: $$4 "*"$$5"*) \
+			passed=$$((passed + 1)); echo "sram-lead-selftest: ok    $$1 $$4 as expected: $${summary#check-sram-lead: }" ;; \
+		*) failed=$$((failed + 1)); echo "sram-lead-selftest: WRONG $$1 gave $$seen, expected $$4 with '$$5': $${summary:-no summary}, see $$log" ;; \
+		esac; \
+	done; \
+	echo "sram-lead-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
