@@ -199,8 +199,7 @@ analysed attempts on the placed database (run record of the first full pass).
      - M7 in pairs at the full 30%, M5 straps over the lanes (17% of M5
        there) and wide M5 over the SRAMs, M6 across the core and in the die
        margins.
-     - closure run: ``signoff`` ir 1.39% VDD and 1.45% VSS; the flow's IR
-       figure on the placed grid
+     - release run: ``signoff`` ir; the flow's IR figure on the placed grid
    * - 21
      - moderate
      - The new M5 straps take 17% of the lanes' north-south tracks and fill M5
@@ -208,14 +207,15 @@ analysed attempts on the placed database (run record of the first full pass).
        placement's congestion estimate rose from 1.098 to 1.144.
      - None needed: global routing converged without overflow (16.05% of
        the resources; M5 10.9%, M6 13.5%).
-     - closure run: global-route congestion report
+     - release run: global-route congestion report
 
 Review of the first full pass
 -----------------------------
 
 The routed layout of the first full pass was read against its own sign-off
-run. The findings and their fixes are answered by the closure run, whose
-record gives the figures (run record of the closure).
+run. The findings and their fixes are answered by the release run, a clean
+``make signoff`` whose record gives the figures (run record of the release),
+and the causes by the run record of the closure.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,8 @@ record gives the figures (run record of the closure).
        60 ps +-15 at SS ahead of the registers' mean, derived from the
        macro's setup and hold and the paths into and out of it
        (specification, section Clock tree).
-     - closure run: SRAM leads at SS and FF after global routing and on the
-       extracted layout; hold misses on SRAM inputs by class
+     - release run: SRAM leads at SS and FF after global routing and on the
+       extracted layout in each ECO round; hold misses on SRAM inputs by class
    * - 23
      - serious
      - 8,151 hold buffers, about one instance in eight.
@@ -246,23 +246,24 @@ record gives the figures (run record of the closure).
        gated subtrees balanced at their gates, and no hold repair on the tree
        builder's estimate. A 5 ps margin at global route, the rest on
        extracted parasitics in the ECO stage.
-     - closure run: hold buffers by stage and endpoint class
+     - release run: hold buffers by stage and endpoint class
    * - 24
      - moderate
      - Port-register skew of 60 of the 62.5 ps allowed leaves no margin for
        the grid change.
      - Gated subtrees balanced to the latest one after the tree.
-     - closure run: sign-off clocks, port skew at SS, TT and FF
+     - release run: sign-off clocks, port skew at SS, TT and FF
    * - 25
      - moderate
      - The committed grid was not the grid of the judged layout, so figures
        of the old grid stood for the committed flow.
-     - The closure run routes and judges the committed grid; the README
-       gives only that run's figures.
-     - closure run: sign-off ir and drc
+     - The release run routes and judges the committed grid from a clean
+       checkout; the README gives only that run's figures.
+     - release run: sign-off ir and drc
    * - 26
      - minor
      - One clock-buffer size (BUFx12) for root, trunk and leaves.
      - The tree builder chooses BUFx4 to BUFx12 by load, BUFx12 at the root
        and the SRAM trunks, BUFx6f for each SRAM pin and BUFx4 for delay.
-     - closure run: clock cells by size in the record
+     - release run: sign-off clocks (slew at TT); clock cells by size in the
+       closure record

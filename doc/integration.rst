@@ -10,12 +10,8 @@ edge, and the supply enters as M7 straps on the north and south edges. The
 monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
-that ``make views`` wrote from the routed layout of the closure run (commit
-``ddf11b1``). The sign-off of that layout found 232 open signal nets left by
-its ECO, so these views come from a layout that is not signed off. The ECO was
-then fixed and run again (``b40e504``): pins and supply ends are the same, and
-its timing misses are given in the README. The timing tables below were not
-refitted to that layout.
+that ``make views`` wrote from the routed layout of the release run, one clean
+``make signoff`` of commit ``6b588b7`` (README, section Release 1.0).
 
 Views
 -----
@@ -80,7 +76,7 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the closure run.
+Positions are the pin centres in the layout of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +132,7 @@ the same x positions. Positions are strap centres.
      - 65 ends, x = 3.28 to 290.00 um
      - 69 ends, x = 3.28 to 307.92 um
 
-No strap enters the keep-out column from the north. The closure run drew
+No strap enters the keep-out column from the north. The release run drew
 151 mW in the workload at SS, so each net carries about 240 mA at 0.63 V, on
 average 1.8 mA a strap end. The figure is an estimate: 144 mW of it is the
 SRAMs' power from their typical-only Liberty models.
@@ -145,8 +141,8 @@ The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
-the block 3% a rail. The closure run (``b40e504``) dropped 1.39% (8.75 mV) on
-VDD and 1.45% (9.11 mV) on VSS, worst near the lanes' clock buffers in the
+the block 3% a rail. The release run dropped 1.39% (8.76 mV) on VDD and
+1.45% (9.12 mV) on VSS, worst near the lanes' clock buffers in the
 middle of the block. Both figures are estimates for the same reason as the
 power.
 
@@ -181,8 +177,8 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 340 to 530 ps
-     - 222 to 356 ps
+     - 347 to 530 ps
+     - 224 to 356 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
@@ -196,9 +192,9 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 445 ps (``clk``) and 182 ps
-(``clk_ring``) at SS, and 277 ps and 107 ps at FF, with the signed-off
-constraints on the closure run's layout (``b40e504``). The top's tree
+which the port budgets count from, was 448 ps (``clk``) and 182 ps
+(``clk_ring``) at SS, and 280 ps and 107 ps at FF, with the signed-off
+constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
 
 Port timing
@@ -220,28 +216,28 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -234 to -199 ps
-     - 300 to 371 ps
-     - -168 to -121 ps
-     - 205 to 225 ps
+     - -236 to -202 ps
+     - 303 to 372 ps
+     - -169 to -124 ps
+     - 207 to 226 ps
    * - ``clu_ready``
-     - 212 ps
-     - 297 ps
-     - 68 ps
+     - 221 ps
+     - 295 ps
+     - 72 ps
      - 215 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 26 to 420 ps
-     - 39 to 57 ps
-     - 2.8 to 246 ps
+     - 26 to 430 ps
+     - 39 to 56 ps
+     - 2.7 to 253 ps
      - 35 to 39 ps
    * - ``scan_in[6:0]``
-     - -260 to -27 ps
-     - 162 to 359 ps
-     - -161 to 27 ps
-     - 71 to 220 ps
+     - -260 to -31 ps
+     - 165 to 359 ps
+     - -161 to 24 ps
+     - 74 to 221 ps
    * - ``scan_in[7]``
-     - -45 ps
-     - 108 ps
+     - -44 ps
+     - 107 ps
      - -29 ps
      - 65 ps
    * - ``rst_n``, ``rst_ring_n``
@@ -257,17 +253,17 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 668 to 774 ps
-     - 386 to 442 ps
+     - 672 to 779 ps
+     - 388 to 444 ps
    * - ``clu_*`` outputs
-     - 512 to 627 ps
+     - 514 to 627 ps
      - 317 to 383 ps
    * - ``ring_out``
-     - 328 to 386 ps
-     - 190 to 222 ps
+     - 327 to 385 ps
+     - 189 to 222 ps
    * - ``scan_out[6:0]``
-     - 500 to 735 ps
-     - 314 to 496 ps
+     - 500 to 739 ps
+     - 314 to 499 ps
    * - ``scan_out[7]``
      - 244 to 277 ps
      - 149 to 169 ps
@@ -357,11 +353,10 @@ What the views were checked against
 ``make check-views`` runs the checks below on ``build/views`` and the final
 layout they were written from. ``make check-views-selftest`` shows the first
 two failing on copies with one fault each, and ``make check-selftest`` does the
-same for the other two. On the views of the closure run (``b40e504``) all
-four passed: the LEF with 223 signal pins and 268 supply ends, the timing
-models against full STA at SS and FF (every port within 0.8 ps, tolerance 5 ps), the
-GDS, and the grid (M6 18.3%, M7 29.8%). The results below are the more
-detailed ones on the views of the first full pass:
+same for the other two. The results below are those of the release run's
+views. The LEF and timing faults listed with them failed their checks on
+copies of these views (``check-views-selftest``, 13 of 13 cases as expected);
+the self-tests of the GDS and grid checks were run on earlier builds.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +369,7 @@ detailed ones on the views of the first full pass:
        planned side and layer of every pin; no layer above M7; obstructions
        on M1 to M7 only, covering the outline except the keep-out and the
        openings at the pins; nothing in the keep-out
-     - pass: 223 signal pins and 253 supply ends; fails on a pin on M8, a pin
+     - pass: 223 signal pins and 268 supply ends; fails on a pin on M8, a pin
        moved to the east edge, an M6 obstruction over the keep-out, an
        obstruction on an implant layer and a truncated file, and on the first
        version of the abstract (implant obstructions, keep-out covered)
@@ -384,7 +379,7 @@ detailed ones on the views of the first full pass:
        once at 30 fF on the outputs (between two points of the tables); the
        model is read in OpenSTA with its early library
      - pass at SS and FF: every timed port within 0.05 ps at 5 fF and
-       within 1.0 ps at 30 fF, against a tolerance of 5 ps; fails on a model
+       within 0.8 ps at 30 fF, against a tolerance of 5 ps; fails on a model
        with the ``det_data`` setup 20 ps short, on the late model read as the
        early one, on the FF model given as SS and on a truncated model
    * - GDS (``check-gds-layers`` on ``build/views``)
@@ -393,7 +388,7 @@ detailed ones on the views of the first full pass:
      - pass
    * - grid (``check-grid-tracks``)
      - M6 and M7 track share of the grid in the final database
-     - pass: M6 9.6% (limit 20%), M7 29.5% (limit 30%)
+     - pass: M6 18.3% (limit 20%), M7 29.8% (limit 30%)
 
 The timing check shares the full STA setup with the model step, so it shows
 that the Liberty files reproduce full STA when read by a timer, not that the

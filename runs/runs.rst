@@ -77,3 +77,36 @@ corner named. Area is the core.
      - 0 deck violations, 0 router markers
      - 53,374
      - 2026-12-25-closure.rst
+   * - ECO trial on the closure run's detailed route (six threads)
+     - ``9bd5c66``, second round of ``9de441c``
+     - ECO in two rounds; sign-off of slack, electrical, routing,
+       parasitics, clocks, lvs, drc, ir and grid
+     - +13.0 (extracted)
+     - 0
+     - +5.5 (SS), +9.1 (FF); 1,293 hold buffers
+     - 0
+     - 0 deck violations, 0 router markers; 1,410 stuck markers when the
+       route was retried in the same session
+     - 53,374
+     - 2026-12-25-release.rst, section ECO routing
+   * - release trial
+     - ``9bd5c66``
+     - routed, ECO, GDS, views, complete sign-off, own checks
+     - +13.0 (extracted)
+     - 0
+     - +5.5 (SS), +9.1 (FF); 1,293 hold buffers
+     - 0
+     - 0 deck violations, 0 router markers
+     - 53,374
+     - 2026-12-25-release.rst, section Release trial
+   * - release run
+     - ``6b588b7``
+     - clean ``make signoff``: routed, ECO, GDS, views, complete sign-off
+       (PASS), own checks
+     - +13.0 (extracted)
+     - 0
+     - +5.5 (SS), +9.3 (FF); 1,293 hold buffers
+     - 0
+     - 0 deck violations, 0 router markers
+     - 53,374
+     - 2026-12-25-release.rst

@@ -10,76 +10,85 @@ at 800 MHz, with 21 SRAM macros.
 
 ![Routed ascidian](runs/layout.png)
 
-The routed layout of the closure run (commit `b40e504`): the raw-store and
+The routed layout of the release run (commit `6b588b7`): the raw-store and
 histogram macros along the north edge, the sorted store along the south edge,
 the label, queue and sums macros in staggered pairs at the east end, the
 standard cells in the middle band and the keep-out in the northeast corner.
 Drawn from the GDS by `flow/lib/picture.py`.
 
-The block is **not signed off**. The closure run ended `SIGNOFF FAIL ... 26
-passed; failed: slack, electrical`: setup misses by 52.6 ps at SS on 87
-endpoints, hold by 14.6 ps at FF on 72, and 8 pins exceed the slew limit. All
-of these come from the ECO stage's full reroute, which followed its repair
-(run record, section Routing); the ECO before it met setup and hold but left
-open nets. Every miss stands in `signoff/pending` with its figure. Rtl, DRC,
-LVS, routing, IR drop, clocks and all nine own checks (views included) pass. The RTL
-is frozen (specification, section RTL freeze).
+The block is **signed off**. The release run, one clean `make signoff` of
+commit `6b588b7`, ended `SIGNOFF PASS ascidian: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record` with all nine own checks
+passing, and `signoff run signoff/ascidian.toml --release` on its build ended
+`SIGNOFF PASS ascidian: 29 passed` (the recorded figures included). Two items
+of our own remain open (section What is open): the clock slew at TT on nine
+SRAM clock pins, which the sign-off's `clocks` check does not judge, and one
+surviving mutant without a test or proof. The RTL is frozen (specification,
+section RTL freeze).
 
 ## Targets and results
 
-Every figure comes from the closure run unless the row names another run: a
-clean clone of commit `ddf11b1` built by `make signoff SIGNOFF_ARGS=--record` at
-eight threads through detailed routing, then, after the ECO fix of commit
-`b40e504`, the same command in that clone from the ECO stage on (run record
-`runs/2026-12-25-closure.rst`). It is therefore not yet the single clean run
-that closure asks for.
+Every figure comes from the release run unless the row names another: `make
+signoff SIGNOFF_ARGS=--record` at eight threads in a clean clone of commit
+`6b588b7`, with `build/` empty, in one go (run record
+`runs/2026-12-25-release.rst`).
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: closure run; worst frame: bench of the first pass, RTL unchanged |
-| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | **-52.6 ps** (87 endpoints); +6.4 ps before the ECO's reroute | closure run, `b40e504`; incremental ECO, `1c0f4ac` |
-| hold at SS and FF | >= 0 | +6.7 ps at SS, **-14.6 ps at FF** (72 endpoints) | closure run, `b40e504` |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every port | **8 pins over 320 ps at SS** (worst 507 ps); capacitance and port buffers pass | closure run, `b40e504` |
-| outline | about 1.8:1, long side east-west | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787 | closure run |
-| utilization | 46% at the floorplan | 45.75% at the floorplan, 47.7% routed | closure run |
-| static IR drop at the workload's power | 3% a rail | 1.39% VDD (8.75 mV), 1.45% VSS (9.11 mV) | closure run, `b40e504` |
-| M6 / M7 tracks taken by the grid | 20% / 30% | 18.3% / 29.8% | closure run |
-| signal and supply layers | M7 at most | no shape above M7 in the GDS | closure run |
-| DRC and routing | no class beyond a stock block's, no marker | 0 deck violations, 0 router markers, no open net | closure run, `b40e504` |
-| clock-pin slew at TT | 60 ps | 43.7 ps | closure run |
-| port-register skew | 5% of the period | 27.6 ps of 62.5 ps at SS | closure run |
-| SRAM clock lead | 60 ps +-15 at SS, 5 to 45 ps at FF (specification, Clock tree) | 44.2 to 81.2 ps at SS and 12.2 to 38.2 ps at FF after global routing | closure run |
-| SLVT share | 28% of instances | 0.1% | closure run |
-| instances | about 50,000 | 61,321: 51,858 synthesized cells, 187 ties, 3,985 taps, 593 clock tree, 1,223 hold buffers, 3,271 repair buffers, 183 port buffers, 21 macros | closure run |
-| hold buffers | | 1,223 (first pass 8,151) | closure run |
-| power on the workload | | 151 mW (144 mW of it the SRAMs' typical view) | closure run |
-| bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants | closure run |
+| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: release run; worst frame: bench of the first pass, RTL unchanged since |
+| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +13.0 ps (`u_expander.decide_position[0]_reg` to `prefetch_mask[14]_reg`) | release run |
+| hold at SS and FF, both modes | >= 0 | +5.5 ps at SS, +9.3 ps at FF, the same in shift mode | release run |
+| slew and capacitance | 320 ps, Liberty limits | worst slew 287.8 ps, worst load 19.2 of 23.04 fF | release run |
+| port buffers | one on every port | every port | release run |
+| outline | about 1.8:1, long side east-west | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787 | release run |
+| utilization | 46% at the floorplan | 45.75% at the floorplan, 47.7% routed | release run |
+| static IR drop at the workload's power | 3% a rail | 1.39% VDD (8.76 mV), 1.45% VSS (9.12 mV) | release run |
+| M6 / M7 tracks taken by the grid | 20% / 30% | 18.3% / 29.8% | release run |
+| signal and supply layers | M7 at most | no shape above M7 in the GDS | release run |
+| DRC and routing | no class beyond a stock block's, no marker | 0 deck violations beyond the stock classes, 0 router markers, no open net | release run |
+| clock-pin slew at TT | 60 ps | 42.4 ps at the 6,093 register clock pins (sign-off); **89.0 ps at the worst SRAM clock pin** (own check, reported) | release run |
+| port-register skew | 5% of the period | 27.1 ps of 62.5 ps at SS | release run |
+| SRAM clock lead | 60 ps +-15 at SS, 5 to 45 ps at FF (specification, Clock tree) | 45.6 to 71.8 ps at SS, 20.2 to 40.3 ps at FF (ECO; `check-sram-lead` on the final layout, see below) | release run, ECO's last extraction |
+| SLVT share | 28% of instances | 0.1% (80 cells) | release run |
+| instances | about 50,000 | 61,392: 51,858 synthesized cells, 187 ties, 3,985 taps, 594 clock tree, 1,293 hold buffers, 3,271 repair buffers, 183 port buffers, 21 macros | release run |
+| hold buffers | | 1,293 (first pass 8,151) | release run |
+| power on the workload | | 151 mW (144 mW of it the SRAMs' typical view) | release run |
+| bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants | release run |
 
 ## What is open
 
-- Setup, hold at FF and slew after the ECO (above). The ECO repairs on the
-  extraction of the detailed route, then reroutes the whole design, so it
-  misses by as much as the reroute moves the wires. The next attempt keeps the
-  global routes of the untouched nets and opens the incremental global route
-  before the repair, so that the repair's new nets get guides (the cause of
-  the open nets of the incremental ECO).
-- One clean `make signoff` from a clean checkout in one go, at a pinned thread
-  count, ending in SIGNOFF PASS: not yet achieved.
+- Clock-pin slew at TT on the SRAM clock pins. Sign-off's `clocks` check
+  judges the 6,093 register clock pins (worst 42.4 ps). The own check
+  `check-clock-slew` also reads the 21 macro clock pins and reports, without
+  failing, 9 of them over 60 ps at TT, worst 89.0 ps at `g_raw[6]`. They
+  are the north-row macros, whose clock pins sit about 43 um up their pin
+  channel from the driver at the channel mouth, where the channels have no
+  rows. A BUFx12 driver alone brings the worst to 80 ps (trial on the release
+  trial's layout), so the wire must become shorter or wider.
 - One mutant survives: the raw-store bank 6 write enable stuck at 1. Each raw
   word is read once after each write, so no port shows it, but no proof of
-  that has been written.
-- The SRAM clock lead at SS after repair reaches 81 ps on one pin, over the
-  75 ps edge of its window; the lead on the extracted layout is not yet
-  reported.
-- The integration notes still give some figures of earlier layouts (power,
-  IR and the results of the view checks), marked as such.
+  that has been written. Sign-off's bar (26 of 30) is met with 29 of 30.
+- `check-sram-lead` was added after the release run and run on its database
+  and SPEF afterwards (PASS, 45.6 to 71.8 ps at SS and 20.2 to 40.3 ps at FF,
+  self-test 3 of 3). The release run's own checks did not include it.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its run is one `make signoff` from a clean
-checkout that ends in SIGNOFF PASS, followed by `signoff run
-signoff/ascidian.toml --release`; the views and their checks (`make views`,
-`make check-views`) are in place and ran on the closure run's layout.
+Release 1.0 is commit `6b588b7`, the commit of the release run. It contains
+the RTL and its testbench, the constraints of both modes, the flow with the
+technology setup script `flow/setup.tcl`, the sign-off configuration and the
+documents. `make signoff` builds from it the hand-off views in `build/views/`:
+the GDS with fill, the abstract LEF for the seven-layer stack, late and early
+Liberty models at SS and FF, the netlist with and without supply pins, SPEF at
+both corners and the SDC of each mode. The integration notes
+(`doc/integration.rst`) give the pins, supplies, keep-out, clocks, port timing,
+resets and ring protocol, with the figures of these views, and say what each
+view was checked against.
+
+Sign-off status: SIGNOFF PASS on the release run and on the release bars
+(`--release`), with nothing pending. The open items above are listed, not
+waived. Later commits change documents and records and add the own check
+`check-sram-lead`, not the design or the flow.
 
 ## Layout of the repository
 
@@ -112,15 +121,15 @@ The test command, which CI runs on a clean clone:
 It runs `signoff run signoff/ascidian.toml --only lock,design,bench,coverage,mutants`,
 the model's own checks, the flow through detailed placement with its timing,
 floorplan and constraint checks (each seen to fail on a corrupted input), and
-`signoff run --early` on the placed database. It passed on a clean clone of
-`ddf11b1` with an empty HOME in about 16 minutes at four threads.
+`signoff run --early` on the placed database. It passed on a clean clone of `6b588b7` with an empty HOME in 815 s at four threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, with the ECO
-stage on extracted parasitics, writes the hand-off views, runs the complete
+stage on extracted parasitics (two rounds, each rerouting only the nets that
+it changed), writes the hand-off views, runs the complete
 `signoff run signoff/ascidian.toml` and then the own checks in `checks/`
 (four-state simulation, scan flush, layers in the GDS, grid tracks, SLVT share,
-instance count, clock-tree slew, floorplan of the routed layout, hand-off
-views). The closure run's stages took 80 minutes to the views at eight threads, and the sign-off about 21 minutes. `make views` writes
+instance count, clock-tree slew, SRAM clock lead, floorplan of the routed
+layout, hand-off views). The release run's stages took 79 minutes to the views at eight threads (25 of them the ECO's two rounds), the sign-off 18 minutes and the own checks about 12. `make views` writes
 the hand-off views into `build/views/` (GDS, abstract LEF, late and early
 Liberty at SS and FF, netlists with and without supplies, SPEF, SDC); the
 integration notes say how they were checked. Stages rerun when the content of
