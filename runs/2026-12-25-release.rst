@@ -147,9 +147,13 @@ What was not met or not checked:
   sign-off's ``clocks`` check judges the 6,093 register clock pins only
   (42.4 ps). The pins sit about 43 um up their pin channels from drivers at
   the channel mouths, and the release run's SPEF gives the worst pin's net
-  1.38 kohm and 7.8 fF of wire. On the release trial's layout, a BUFx12 in
-  place of each BUFx6f took the worst pin only to 80.2 ps, so the fix must
-  shorten that wire or widen it on an upper layer.
+  1.38 kohm and 7.8 fF of wire. Two trials did not meet 60 ps. On the release
+  trial's layout, a BUFx12 in place of each BUFx6f took the worst pin only to
+  80.2 ps. On the release run's layout, the 11 north-row pin nets rerouted
+  with a rule of double width and spacing on M4 to M7 and clock layers M5 to
+  M7 read worse, 101.5 ps at ``g_raw[6]``, and left 12 router markers. The
+  driver must therefore move close to the pin (rows in the north channels, or
+  macros turned so that their clock pins face the core).
 - The raw-store bank 6 write-enable mutant still survives (29 of 30).
 - ``check-sram-lead`` was written after this run and run on its final database
   and SPEF afterwards: PASS, 45.6 to 71.8 ps at SS and 20.2 to 40.3 ps at FF,

@@ -64,9 +64,12 @@ signoff SIGNOFF_ARGS=--record` at eight threads in a clean clone of commit
   are the north-row macros, whose clock pins sit about 43 um up their pin
   channel from the driver at the channel mouth, where the channels have no
   rows. The release run's SPEF gives that pin's net 1.38 kohm of wire and
-  7.8 fF. A BUFx12 driver alone brings the worst to 80 ps (trial on the
-  release trial's layout), so the wire must become shorter or wider and move
-  to an upper layer, which changes the clock tree and needs a new run.
+  7.8 fF. Two trials on the release layouts did not meet 60 ps: a BUFx12
+  driver alone brought the worst to 80 ps, and these nets rerouted at double
+  width and spacing on M5 to M7 read 101 ps and left 12 router markers. The
+  driver must move close to the pin (rows in the north channels, or macros
+  turned so that their clock pins face the core), which changes the
+  floorplan or the clock tree and needs a new run.
 - One mutant survives: the raw-store bank 6 write enable stuck at 1. Each raw
   word is read once after each write, so no port shows it, but no proof of
   that has been written. Sign-off's bar (26 of 30) is met with 29 of 30.
