@@ -7,7 +7,7 @@ from concurrent.futures import ThreadPoolExecutor
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF", "TT")
 JUDGED = ("SS", "FF")
-TYPICAL_BAR_PS = 60.0   # signoff's clock-pin slew bar at the typical corner for ASAP7
+TYPICAL_BAR_PS = 60.0   # clock-pin slew at TT, on register and macro clock pins alike
 UNBUILT_FANOUT = 100    # clock pins on one net above which no tree has been built
 
 
@@ -17,7 +17,8 @@ def run(args, work, mode, corner):
     # ASAP7 has one set of RC rules, so a corner without its own SPEF takes another's.
     spef = getattr(args, f"spef_{corner.lower()}") or args.spef_ss or args.spef_ff or args.spef_tt or ""
     env = dict(os.environ, CHECK_DB=args.database, CHECK_MODE=mode, CHECK_CORNER=corner,
-               CHECK_SDC=args.sdc_dir + f"/{mode}.sdc", CHECK_RESULT=result, CHECK_SPEF=spef)
+               CHECK_SDC=args.sdc_dir + f"/{mode}.sdc", CHECK_RESULT=result, CHECK_SPEF=spef,
+               CHECK_SINK_BAR=str(args.typical_bar_ps))
     if os.path.exists(result):
         os.remove(result)
     with open(log, "w") as handle:
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--spef-tt")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--typical-bar-ps", type=float, default=TYPICAL_BAR_PS)
     args = parser.parse_args()
 
     if not os.path.isfile(args.database):
@@ -70,10 +72,19 @@ def main():
     worst_sink = {}
     limited = False
     problems = []
-    for mode, corner, clock, pins, slew, pin, sink_slew, limit, over, unknown, widest, parasitics in rows:
+    for row in rows:
+        if len(row) != 14:
+            print(f"check-clock-slew: FAIL unreadable result line: {chr(9).join(row)}")
+            return 1
+        mode, corner, clock, pins, slew, pin, sink_slew, limit, over, unknown, widest, sink_pin, sinks_over, parasitics = row
         slew, sink_slew, over, unknown, widest = float(slew), float(sink_slew), int(over), int(unknown), int(widest)
+        sinks_over = int(sinks_over)
         print(f"clock slew: {mode} {corner} {clock}: {pins} pins, worst {slew:.1f} ps at {pin}, {sink_slew:.1f} ps at sinks"
+              + (f" ({sink_pin})" if sink_pin else "")
               + (f", limit {float(limit):.1f} ps, {over} over" if limit else "") + f", parasitics {parasitics}")
+        if corner == "TT" and sinks_over:
+            problems.append(f"{sinks_over} register and macro clock pins of {clock} over the {args.typical_bar_ps:.0f} ps bar "
+                            f"at TT in {mode} (worst {sink_slew:.1f} ps at {sink_pin})")
         if unknown:
             problems.append(f"{unknown} pins of {clock} have no slew in {mode} {corner}")
         if widest > UNBUILT_FANOUT:
@@ -88,9 +99,7 @@ def main():
 
     figures = ", ".join(f"{corner} {worst[corner]:.1f} ps" for corner in CORNERS if corner in worst)
     typical = worst_sink.get("TT", 0.0)
-    verdict = "within" if typical <= TYPICAL_BAR_PS else "over"
-    bar = (f"{typical:.1f} ps at register and macro clock pins at TT against the {TYPICAL_BAR_PS:.0f} ps bar of signoff "
-           f"({verdict}, reported only)")
+    bar = f"{typical:.1f} ps at register and macro clock pins at TT, within the {args.typical_bar_ps:.0f} ps bar"
     problems = list(dict.fromkeys(problems))
     if problems:
         print(f"check-clock-slew: FAIL {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))

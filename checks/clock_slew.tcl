@@ -127,9 +127,16 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lassign [tree_pins $source] pins sink_pins widest
         set worst_sink 0.0
+        set worst_sink_pin ""
+        set sinks_over 0
         foreach pin $sink_pins {
             set slew [get_property $pin $edge]
-            if {$slew ne "" && $slew > $worst_sink} { set worst_sink $slew }
+            if {$slew eq ""} continue
+            if {$slew > $worst_sink} {
+                set worst_sink $slew
+                set worst_sink_pin [get_full_name $pin]
+            }
+            if {$slew > $::env(CHECK_SINK_BAR)} { incr sinks_over }
         }
         set worst 0.0
         set worst_pin ""
@@ -147,7 +154,8 @@ foreach clock [all_clocks] {
             }
             if {$limit ne "" && $slew > $limit} { incr over }
         }
-        puts $channel [join [list $mode $corner $clock_name [llength $pins] $worst $worst_pin $worst_sink $limit $over $unknown $widest $parasitics] "\t"]
+        puts $channel [join [list $mode $corner $clock_name [llength $pins] $worst $worst_pin $worst_sink $limit $over $unknown $widest \
+            $worst_sink_pin $sinks_over $parasitics] "\t"]
     }
 }
 close $channel

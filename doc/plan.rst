@@ -565,6 +565,19 @@ with ingest and sorter to the west and expander, reduction and output to the
 east. The outline is derived from the frozen netlist in the section RTL freeze
 below.
 
+Each macro has all its signal pins on one vertical edge in M4: the read data
+at the bottom, then the write data, the address, the enables and the clock
+within 0.5 um of the top. Two macros face each other across a pin channel of
+8.64 um, which has no rows, and the pairs abut back to back. The south row is
+placed R0 and MY, so its clock pins lie at the channel mouth next to the
+middle band. The north row is mirrored about x (MX and R180) for the same
+reason. Placed R0, its clock pins lay 42 um (84 um for the label macros) up
+the channel from the nearest row, and that wire alone took the clock slew at
+the pin to 89 ps at TT against the 60 ps limit (run record of the release).
+Mirrored, the address and enables are also near the mouth, and the read data
+leaves from the far end, on paths that have the SRAM clock lead and had at
+least 185 ps of slack with the short wire.
+
 Power grid
 ----------
 
@@ -615,9 +628,10 @@ its own small tree behind the ring's clock gate.
   synchroniser's two stages.
 - SRAM branch. A tap on the net that feeds the tree's root, a delay line of
   BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
-  row, and one BUFx6f for each SRAM clock pin (25 fF), placed at the mouth of
-  the SRAM's pin channel. The delay line and trim buffers in front of single
-  drivers bring every SRAM pin into the window below.
+  row, and one BUFx6f for each SRAM clock pin (25 fF), placed in the first
+  row past the mouth of the SRAM's pin channel, a few um from the pin. The
+  delay line and trim buffers in front of single drivers bring every SRAM pin
+  into the window below.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~

@@ -301,7 +301,8 @@ set manufacturing_grid [$tech getManufacturingGrid]
 dict for {name inst} $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} { fail "$name is placed $orient" }
+    set row_orients [expr {[$box yMax] == [$core yMax] ? {MX R180} : {R0 MY}}]
+    if {$orient ni $row_orients} { fail "$name is placed $orient" }
     if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { fail "$name is not fixed" }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         fail "$name is outside the core"
@@ -320,8 +321,9 @@ dict for {name inst} $macros {
     }
 }
 
-# Neighbours in a row either face each other across a channel (MY then R0) or
-# abut back to back (R0 then MY).
+# Neighbours in a row either face each other across a channel (pins east,
+# then pins west) or abut back to back (pins west, then pins east). The north
+# row is mirrored about x, which keeps the pin edge.
 foreach row_name {north south} {
     set row_macros {}
     dict for {name inst} $macros {
@@ -334,9 +336,11 @@ foreach row_name {north south} {
     for {set index 1} {$index < [llength $row_macros]} {incr index} {
         lassign [lindex $row_macros [expr {$index - 1}]] west_lx west_ux west_orient west_name
         lassign [lindex $row_macros $index] east_lx east_ux east_orient east_name
-        if {$west_orient eq "R0" && $east_orient eq "MY"} {
+        set west_pins [expr {$west_orient in {R0 MX} ? "west" : "east"}]
+        set east_pins [expr {$east_orient in {R0 MX} ? "west" : "east"}]
+        if {$west_pins eq "west" && $east_pins eq "east"} {
             if {$east_lx != $west_ux} { fail "$west_name and $east_name should abut back to back" }
-        } elseif {$west_orient eq "MY" && $east_orient eq "R0"} {
+        } elseif {$west_pins eq "east" && $east_pins eq "west"} {
             if {$east_lx - $west_ux < round($pin_channel * $dbu)} { fail "the channel between $west_name and $east_name is too narrow" }
         } else {
             fail "$west_name ($west_orient) and $east_name ($east_orient) neither face nor abut back to back"

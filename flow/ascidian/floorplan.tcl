@@ -73,6 +73,11 @@ foreach row [$block getRows] {
 # MACROS
 # The north row runs west to east from HIST, the south row east to west from
 # SUMS. A pair faces its pin channel and abuts the next pair back to back.
+# The SRAM's clock, enable and address pins sit at the top of its pin edge, so
+# the north row is mirrored about x (MX, R180) to bring them to the channel
+# mouth, where the clock driver has a row beside it. The read data then leaves
+# from the far end of the channel, and the lead of the SRAM clock gives that
+# path the time.
 # Netlist names keep the escapes of their brackets, which are dropped here.
 set macros {}
 foreach inst [$block getInsts] {
@@ -97,26 +102,28 @@ proc place {name x y orient} {
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     $inst setOrient $orient
-    # An MY copy has its origin on the east side of its outline.
-    set origin_x [expr {$orient eq "MY" ? $x + $width : $x}]
-    $inst setOrigin [expr {round($origin_x * $::dbu)}] [expr {round($y * $::dbu)}]
+    # A copy mirrored in y has its origin on the east side of its outline, one
+    # mirrored in x on the north side.
+    set origin_x [expr {$orient in {MY R180} ? $x + $width : $x}]
+    set origin_y [expr {$orient in {MX R180} ? $y + $height : $y}]
+    $inst setOrigin [expr {round($origin_x * $::dbu)}] [expr {round($origin_y * $::dbu)}]
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-32s %-3s x %8.3f .. %8.3f  y %8.3f .. %8.3f" $name $orient $x [expr {$x + $width}] $y [expr {$y + $height}]]
     return [expr {$x + $width}]
 }
 
-# north row: HIST faces west, then pairs MY and R0
+# north row: HIST faces west, then pairs R180 and MX
 set x [expr {$core_lx + $pin_channel}]
-set orient R0
+set orient MX
 foreach name $north_row {
     set inst [macro $name]
     set y [expr {$core_uy - [microns [[$inst getMaster] getHeight]]}]
     set x_end [place $name $x $y $orient]
-    if {$orient eq "R0"} {
-        set orient MY
+    if {$orient eq "MX"} {
+        set orient R180
         set x $x_end
     } else {
-        set orient R0
+        set orient MX
         set x [expr {$x_end + $pin_channel}]
     }
 }

@@ -210,9 +210,9 @@ proc build_sram_branch {pins} {
         foreach side {west east} members [list [lrange $groups 0 $half-1] [lrange $groups $half end]] {
             set trunk_net [add_clock_net sram_clock_${row}_${side}_net]
             set channel_points {}
-            # Each SRAM clock pin, 25 fF, gets its own driver in the channel
-            # mouth. The north channels have no rows, so the wire from there
-            # to the pins runs the height of the row.
+            # Each SRAM clock pin, 25 fF, gets its own driver in the first
+            # row past the channel mouth, where the clock pins of both macro
+            # rows sit.
             foreach group $members {
                 foreach entry $group {
                     lassign $entry x y iterm
