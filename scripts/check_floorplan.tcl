@@ -298,18 +298,31 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $macros] != 21} { fail "[dict size $macros] macros, not 21" }
 set manufacturing_grid [$tech getManufacturingGrid]
+
+# The north row may sit a fraction of an M4 pitch below the core edge, which
+# puts its mirrored pins on the tracks.
+proc macro_row {box} {
+    if {[$::core yMax] - [$box yMax] >= 0 && [$::core yMax] - [$box yMax] < $::m4_pitch} { return north }
+    if {[$box yMin] == [$::core yMin]} { return south }
+    return none
+}
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 dict for {name inst} $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    set row_orients [expr {[$box yMax] == [$core yMax] ? {MX R180} : {R0 MY}}]
+    set row_orients [expr {[macro_row $box] eq "north" ? {MX R180} : {R0 MY}}]
     if {$orient ni $row_orients} { fail "$name is placed $orient" }
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    if {($pin_y - $m4_origin) % $m4_pitch} { fail "$name has its pins off the M4 tracks" }
     if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { fail "$name is not fixed" }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         fail "$name is outside the core"
     }
     if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} { fail "$name is off the manufacturing grid" }
     if {[$box xMax] > $keepout_lx} { fail "$name lies under the keep-out column" }
-    set row [expr {[$box yMax] == [$core yMax] ? "north" : ([$box yMin] == [$core yMin] ? "south" : "none")}]
+    set row [macro_row $box]
     if {$row eq "none"} { fail "$name is in neither macro row" }
     if {[string match u_hist* $name] || [string match g_raw* $name] || [string match g_label* $name]} {
         if {$row ne "north"} { fail "$name is not in the north row" }
@@ -328,7 +341,7 @@ foreach row_name {north south} {
     set row_macros {}
     dict for {name inst} $macros {
         set box [$inst getBBox]
-        if {($row_name eq "north" && [$box yMax] == [$core yMax]) || ($row_name eq "south" && [$box yMin] == [$core yMin])} {
+        if {[macro_row $box] eq $row_name} {
             lappend row_macros [list [$box xMin] [$box xMax] [$inst getOrient] $name]
         }
     }
@@ -353,7 +366,7 @@ set south_tall {}
 dict for {name inst} $macros {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
     set box [$inst getBBox]
-    if {[$box yMax] == [$core yMax]} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
+    if {[macro_row $box] eq "north"} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
 }
 if {[llength $north_tall] == 4 && [llength $south_tall] == 4} {
     set north_low [tcl::mathfunc::min {*}$north_tall]

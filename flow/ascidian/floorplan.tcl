@@ -113,11 +113,20 @@ proc place {name x y orient} {
 }
 
 # north row: HIST faces west, then pairs R180 and MX
+# Mirrored in x, the pins lie half an M4 pitch off the tracks, so the row is
+# lowered onto them and no longer quite reaches the core edge.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 set x [expr {$core_lx + $pin_channel}]
 set orient MX
 foreach name $north_row {
     set inst [macro $name]
-    set y [expr {$core_uy - [microns [[$inst getMaster] getHeight]]}]
+    set master [$inst getMaster]
+    set y [expr {$core_uy - [microns [$master getHeight]]}]
+    set pin_box [[$master findMTerm clk] getBBox]
+    set pin_y [expr {round($core_uy * $dbu) - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set y [expr {$y - [microns [expr {($pin_y - $m4_origin) % $m4_pitch}]]}]
     set x_end [place $name $x $y $orient]
     if {$orient eq "MX"} {
         set orient R180
