@@ -312,7 +312,8 @@ set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 dict for {name inst} $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    set row_orients [expr {[macro_row $box] eq "north" ? {MX R180} : {R0 MY}}]
+    set planned_row [expr {[regexp {^(u_hist|g_raw|g_label)} $name] ? "north" : "south"}]
+    set row_orients [expr {$planned_row eq "north" ? {MX R180} : {R0 MY}}]
     if {$orient ni $row_orients} { fail "$name is placed $orient" }
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     if {($pin_y - $m4_origin) % $m4_pitch} { fail "$name has its pins off the M4 tracks" }
@@ -324,9 +325,7 @@ dict for {name inst} $macros {
     if {[$box xMax] > $keepout_lx} { fail "$name lies under the keep-out column" }
     set row [macro_row $box]
     if {$row eq "none"} { fail "$name is in neither macro row" }
-    if {[string match u_hist* $name] || [string match g_raw* $name] || [string match g_label* $name]} {
-        if {$row ne "north"} { fail "$name is not in the north row" }
-    } elseif {$row ne "south"} { fail "$name is not in the south row" }
+    if {$row ne "none" && $row ne $planned_row} { fail "$name is not in the $planned_row row" }
     dict for {other_name other} $macros {
         if {$other_name ne $name && [overlaps $box {*}[[$other getBBox] xMin] [[$other getBBox] yMin] [[$other getBBox] xMax] [[$other getBBox] yMax]]} {
             fail "$name overlaps $other_name"
