@@ -299,8 +299,8 @@ foreach inst [$block getInsts] {
 if {[dict size $macros] != 21} { fail "[dict size $macros] macros, not 21" }
 set manufacturing_grid [$tech getManufacturingGrid]
 
-# The north row may sit a fraction of an M4 pitch below the core edge, which
-# puts its mirrored pins on the tracks.
+# Mirrored macros of the north row may sit a fraction of an M4 pitch below the
+# core edge, which puts their pins on the tracks.
 proc macro_row {box} {
     if {[$::core yMax] - [$box yMax] >= 0 && [$::core yMax] - [$box yMax] < $::m4_pitch} { return north }
     if {[$box yMin] == [$::core yMin]} { return south }
@@ -313,7 +313,7 @@ dict for {name inst} $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
     set planned_row [expr {[regexp {^(u_hist|g_raw|g_label)} $name] ? "north" : "south"}]
-    set row_orients [expr {$planned_row eq "north" ? {MX R180} : {R0 MY}}]
+    set row_orients [expr {[regexp {^(u_hist|g_raw)} $name] ? {MX R180} : {R0 MY}}]
     if {$orient ni $row_orients} { fail "$name is placed $orient" }
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     if {($pin_y - $m4_origin) % $m4_pitch} { fail "$name has its pins off the M4 tracks" }
@@ -334,8 +334,8 @@ dict for {name inst} $macros {
 }
 
 # Neighbours in a row either face each other across a channel (pins east,
-# then pins west) or abut back to back (pins west, then pins east). The north
-# row is mirrored about x, which keeps the pin edge.
+# then pins west) or abut back to back (pins west, then pins east). The
+# histogram and raw-store macros are mirrored about x, which keeps the pin edge.
 foreach row_name {north south} {
     set row_macros {}
     dict for {name inst} $macros {

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     # pdngen reads these names through one more substitution, so each escape
     # of the netlist's brackets is given twice more.
     set name [string map {\\ \\\\\\} [$inst getName]]
-    # The north row sits a fraction of an M4 pitch below the core edge.
+    # Mirrored macros of the north row sit a fraction of an M4 pitch below the core edge.
     if {[$core_box yMax] - [$box yMax] < $macro_halo * $dbu} {
         dict lappend rows north $name
     } elseif {[$box yMin] == [$core_box yMin]} {
