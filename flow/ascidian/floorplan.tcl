@@ -176,23 +176,6 @@ if {$south_lx < $core_lx + 4 * $pin_edge_gap} {
 # ROWS AND TAPS
 # Pin channels keep no rows, so they are left to the pins' wiring. Rows shorter
 # than two M7 strap pitches are dropped, since their rails could miss a strap.
-# The global placer does not read rows, and a cell that it puts deep in a
-# channel is beyond the legalizer's reach, so every channel is also blocked.
-foreach row_macros [list $north_row $south_row] {
-    set boxes [lsort -integer -index 0 [lmap name $row_macros {
-        set box [[macro $name] getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
-    set west_edge [expr {round($core_lx * $dbu)}]
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x1 > $west_edge && $x1 - $west_edge <= round($pin_channel * $dbu)} {
-            create_blockage -region [list [microns $west_edge] [microns $y1] [microns $x1] [microns $y2]]
-        }
-        set west_edge $x2
-    }
-}
-
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x [expr {$pin_channel / 2}] -halo_width_y $macro_halo -row_min_width [expr {2 * $m7_pitch}]
 
