@@ -23,7 +23,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
-detailed_placement
+# The global placer's density is soft, and it can leave a cell in a pin
+# channel up to 42 um from the nearest row, beyond the default 100 rows.
+detailed_placement -max_displacement $place_displacement
 optimize_mirroring
 check_placement -verbose
 
