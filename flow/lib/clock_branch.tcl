@@ -212,17 +212,22 @@ proc build_sram_branch {pins} {
             set channel_points {}
             # Each SRAM clock pin, 25 fF, gets its own driver in the first
             # row past the channel mouth. The label macros' pins lie 84 um up
-            # their channel, and their wire needs the larger driver.
+            # their channel, beyond any row. Their wire needs the larger
+            # driver, and the driver hangs on the row net, a stage above the
+            # others, so that it starts early and carries trims that the ECO
+            # can take out again. Their routes came out up to 40 ps later on
+            # the global routes than on the tree builder's estimate.
             foreach group $members {
                 foreach entry $group {
                     lassign $entry x y iterm
                     set box [[$iterm getInst] getBBox]
                     set reach [expr {$row eq "north" ? $y - [$box yMin] : [$box yMax] - $y}]
-                    set master [expr {$reach > $::sram_far_pin * $dbu ? $::sram_far_buffer : $::sram_channel_buffer}]
+                    set far [expr {$reach > $::sram_far_pin * $dbu}]
+                    set master [expr {$far ? $::sram_far_buffer : $::sram_channel_buffer}]
                     set y [expr {$row eq "north" ? $y - 3 * $dbu : $y + 2 * $dbu}]
                     set index [llength $channel_drivers]
                     set channel_net [add_clock_net sram_clock_pin_${index}_net]
-                    set driver [add_clock_buffer sram_clock_pin_$index $master $trunk_net $channel_net $x $y]
+                    set driver [add_clock_buffer sram_clock_pin_$index $master [expr {$far ? $row_net : $trunk_net}] $channel_net $x $y]
                     $iterm connect $channel_net
                     lappend channel_drivers [list $driver [list $iterm]]
                     lappend channel_points [list $x $y]
