@@ -165,7 +165,7 @@ check-floorplan: detail-place
 	@$(STAGE) check_floorplan "" $(STAMPS)/detail_place scripts/check_floorplan.tcl $(COMMON) \
 		-- env CHECK_DB=$(STAGE_DIR)/6_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a copy with an unmirrored north macro, a cell in the keep-out and
+# The check must fail on a copy with a turned macro, a cell in the keep-out and
 # off its supply, and a pin on the wrong edge.
 check-floorplan-bad: detail-place
 	@rm -f $(STAGE_DIR)/bad_floorplan.odb
@@ -174,7 +174,7 @@ check-floorplan-bad: detail-place
 	@if env CHECK_DB=$(STAGE_DIR)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
 			> $(STAGE_DIR)/logs/check_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a corrupted floorplan"; exit 1; fi
-	@for expected in "is placed R0" "lies in the keep-out" "port clk is on the north edge" "supply pins are not on VDD"; do \
+	@for expected in "is placed R180" "lies in the keep-out" "port clk is on the north edge" "supply pins are not on VDD"; do \
 		grep -q "FAIL.*$$expected" $(STAGE_DIR)/logs/check_bad.log || \
 			{ echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; done
 	@grep "FAIL" $(STAGE_DIR)/logs/check_bad.log

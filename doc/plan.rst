@@ -565,28 +565,6 @@ with ingest and sorter to the west and expander, reduction and output to the
 east. The outline is derived from the frozen netlist in the section RTL freeze
 below.
 
-Each macro has all its signal pins on one vertical edge in M4: the read data
-at the bottom, then the write data, the address, the enables and the clock
-within 0.5 um of the top. Two macros face each other across a pin channel of
-8.64 um, which has no rows, and the pairs abut back to back. The south row is
-placed R0 and MY, so its clock pins lie at the channel mouth next to the
-middle band. The histogram and raw-store macros of the north row are mirrored
-about x (MX and R180) for the same reason. Placed R0, their clock pins lay
-42 um up the channel from the nearest row, and that wire alone took the clock
-slew at the pin to 89 ps at TT against the 60 ps limit (run record of the
-release). Mirrored, the address and enables are also near the mouth, and the
-read data leaves from the far end, on paths that have the SRAM clock lead and
-had at least 185 ps of slack with the short wire. Mirrored macros are lowered
-by 24 nm, because their pins would otherwise lie half an M4 pitch off the
-tracks.
-
-The label macros stay at R0 and MY. Mirrored, their write-data pins come
-level with the top of the middle band, the placer puts the logic that drives
-them on both sides of the pair, and those nets cross the pair's bodies on the
-few M6 tracks between the grid's straps, which overflowed the global router
-(run record of the mirrored north row). Their clock pins are driven by a
-BUFx16f instead, which brings the 84 um wire under the limit.
-
 Power grid
 ----------
 
@@ -637,11 +615,9 @@ its own small tree behind the ring's clock gate.
   synchroniser's two stages.
 - SRAM branch. A tap on the net that feeds the tree's root, a delay line of
   BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
-  row, and one BUFx6f for each SRAM clock pin (25 fF), placed in the first
-  row past the mouth of the SRAM's pin channel, a few um from the pin. The
-  label macros' pins, 84 um up their channel, get a BUFx16f. The delay line
-  and trim buffers in front of single drivers bring every SRAM pin into the
-  window below.
+  row, and one BUFx6f for each SRAM clock pin (25 fF), placed at the mouth of
+  the SRAM's pin channel. The delay line and trim buffers in front of single
+  drivers bring every SRAM pin into the window below.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~

@@ -298,34 +298,21 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $macros] != 21} { fail "[dict size $macros] macros, not 21" }
 set manufacturing_grid [$tech getManufacturingGrid]
-
-# Mirrored macros of the north row may sit a fraction of an M4 pitch below the
-# core edge, which puts their pins on the tracks.
-proc macro_row {box} {
-    if {[$::core yMax] - [$box yMax] >= 0 && [$::core yMax] - [$box yMax] < $::m4_pitch} { return north }
-    if {[$box yMin] == [$::core yMin]} { return south }
-    return none
-}
-set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-set m4_origin [lindex $m4_tracks 0]
-set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 dict for {name inst} $macros {
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    set planned_row [expr {[regexp {^(u_hist|g_raw|g_label)} $name] ? "north" : "south"}]
-    set row_orients [expr {[regexp {^(u_hist|g_raw)} $name] ? {MX R180} : {R0 MY}}]
-    if {$orient ni $row_orients} { fail "$name is placed $orient" }
-    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    if {($pin_y - $m4_origin) % $m4_pitch} { fail "$name has its pins off the M4 tracks" }
+    if {$orient ni {R0 MY}} { fail "$name is placed $orient" }
     if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { fail "$name is not fixed" }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         fail "$name is outside the core"
     }
     if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} { fail "$name is off the manufacturing grid" }
     if {[$box xMax] > $keepout_lx} { fail "$name lies under the keep-out column" }
-    set row [macro_row $box]
+    set row [expr {[$box yMax] == [$core yMax] ? "north" : ([$box yMin] == [$core yMin] ? "south" : "none")}]
     if {$row eq "none"} { fail "$name is in neither macro row" }
-    if {$row ne "none" && $row ne $planned_row} { fail "$name is not in the $planned_row row" }
+    if {[string match u_hist* $name] || [string match g_raw* $name] || [string match g_label* $name]} {
+        if {$row ne "north"} { fail "$name is not in the north row" }
+    } elseif {$row ne "south"} { fail "$name is not in the south row" }
     dict for {other_name other} $macros {
         if {$other_name ne $name && [overlaps $box {*}[[$other getBBox] xMin] [[$other getBBox] yMin] [[$other getBBox] xMax] [[$other getBBox] yMax]]} {
             fail "$name overlaps $other_name"
@@ -333,14 +320,13 @@ dict for {name inst} $macros {
     }
 }
 
-# Neighbours in a row either face each other across a channel (pins east,
-# then pins west) or abut back to back (pins west, then pins east). The
-# histogram and raw-store macros are mirrored about x, which keeps the pin edge.
+# Neighbours in a row either face each other across a channel (MY then R0) or
+# abut back to back (R0 then MY).
 foreach row_name {north south} {
     set row_macros {}
     dict for {name inst} $macros {
         set box [$inst getBBox]
-        if {[macro_row $box] eq $row_name} {
+        if {($row_name eq "north" && [$box yMax] == [$core yMax]) || ($row_name eq "south" && [$box yMin] == [$core yMin])} {
             lappend row_macros [list [$box xMin] [$box xMax] [$inst getOrient] $name]
         }
     }
@@ -348,11 +334,9 @@ foreach row_name {north south} {
     for {set index 1} {$index < [llength $row_macros]} {incr index} {
         lassign [lindex $row_macros [expr {$index - 1}]] west_lx west_ux west_orient west_name
         lassign [lindex $row_macros $index] east_lx east_ux east_orient east_name
-        set west_pins [expr {$west_orient in {R0 MX} ? "west" : "east"}]
-        set east_pins [expr {$east_orient in {R0 MX} ? "west" : "east"}]
-        if {$west_pins eq "west" && $east_pins eq "east"} {
+        if {$west_orient eq "R0" && $east_orient eq "MY"} {
             if {$east_lx != $west_ux} { fail "$west_name and $east_name should abut back to back" }
-        } elseif {$west_pins eq "east" && $east_pins eq "west"} {
+        } elseif {$west_orient eq "MY" && $east_orient eq "R0"} {
             if {$east_lx - $west_ux < round($pin_channel * $dbu)} { fail "the channel between $west_name and $east_name is too narrow" }
         } else {
             fail "$west_name ($west_orient) and $east_name ($east_orient) neither face nor abut back to back"
@@ -365,7 +349,7 @@ set south_tall {}
 dict for {name inst} $macros {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
     set box [$inst getBBox]
-    if {[macro_row $box] eq "north"} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
+    if {[$box yMax] == [$core yMax]} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
 }
 if {[llength $north_tall] == 4 && [llength $south_tall] == 4} {
     set north_low [tcl::mathfunc::min {*}$north_tall]

@@ -23,9 +23,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
-# The global placer's density is soft, and it can leave a cell in a pin
-# channel up to 42 um from the nearest row, beyond the default 100 rows.
-detailed_placement -max_displacement $place_displacement
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -73,14 +73,6 @@ foreach row [$block getRows] {
 # MACROS
 # The north row runs west to east from HIST, the south row east to west from
 # SUMS. A pair faces its pin channel and abuts the next pair back to back.
-# The SRAM's clock, enable and address pins sit at the top of its pin edge, so
-# the 42 um macros of the north row are mirrored about x (MX, R180) to bring
-# them to the channel mouth, where the clock driver has a row beside it. The
-# read data then leaves from the far end of the channel, and the lead of the
-# SRAM clock gives that path the time. The label macros stay at R0 and MY:
-# mirrored, their write-data pins came level with the middle band, and the
-# logic that drives them, placed on both sides of the pair, routed across
-# their bodies and overflowed the global router.
 # Netlist names keep the escapes of their brackets, which are dropped here.
 set macros {}
 foreach inst [$block getInsts] {
@@ -105,43 +97,28 @@ proc place {name x y orient} {
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     $inst setOrient $orient
-    # A copy mirrored in y has its origin on the east side of its outline, one
-    # mirrored in x on the north side.
-    set origin_x [expr {$orient in {MY R180} ? $x + $width : $x}]
-    set origin_y [expr {$orient in {MX R180} ? $y + $height : $y}]
-    $inst setOrigin [expr {round($origin_x * $::dbu)}] [expr {round($origin_y * $::dbu)}]
+    # An MY copy has its origin on the east side of its outline.
+    set origin_x [expr {$orient eq "MY" ? $x + $width : $x}]
+    $inst setOrigin [expr {round($origin_x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-32s %-3s x %8.3f .. %8.3f  y %8.3f .. %8.3f" $name $orient $x [expr {$x + $width}] $y [expr {$y + $height}]]
     return [expr {$x + $width}]
 }
 
-# north row: HIST faces west, then pairs that face east and west
-# Mirrored in x, the pins lie half an M4 pitch off the tracks, so those macros
-# are lowered onto them and no longer quite reach the core edge.
-set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set m4_origin [lindex $m4_tracks 0]
-set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+# north row: HIST faces west, then pairs MY and R0
 set x [expr {$core_lx + $pin_channel}]
-set pins_west 1
+set orient R0
 foreach name $north_row {
     set inst [macro $name]
-    set master [$inst getMaster]
-    set y [expr {$core_uy - [microns [$master getHeight]]}]
-    if {[string match g_label* $name]} {
-        set orient [expr {$pins_west ? "R0" : "MY"}]
-    } else {
-        set orient [expr {$pins_west ? "MX" : "R180"}]
-        set pin_box [[$master findMTerm clk] getBBox]
-        set pin_y [expr {round($core_uy * $dbu) - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set y [expr {$y - [microns [expr {($pin_y - $m4_origin) % $m4_pitch}]]}]
-    }
+    set y [expr {$core_uy - [microns [[$inst getMaster] getHeight]]}]
     set x_end [place $name $x $y $orient]
-    if {$pins_west} {
+    if {$orient eq "R0"} {
+        set orient MY
         set x $x_end
     } else {
+        set orient R0
         set x [expr {$x_end + $pin_channel}]
     }
-    set pins_west [expr {!$pins_west}]
 }
 set north_tall_ux $x_end
 

@@ -49,8 +49,7 @@ foreach inst [$block getInsts] {
     # pdngen reads these names through one more substitution, so each escape
     # of the netlist's brackets is given twice more.
     set name [string map {\\ \\\\\\} [$inst getName]]
-    # Mirrored macros of the north row sit a fraction of an M4 pitch below the core edge.
-    if {[$core_box yMax] - [$box yMax] < $macro_halo * $dbu} {
+    if {[$box yMax] == [$core_box yMax]} {
         dict lappend rows north $name
     } elseif {[$box yMin] == [$core_box yMin]} {
         dict lappend rows south $name
@@ -152,7 +151,7 @@ foreach row {south north} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        if {($row eq "south" && [$box yMin] == [$core_box yMin]) || ($row eq "north" && [$core_box yMax] - [$box yMax] < $macro_halo * $dbu)} {
+        if {($row eq "south" && [$box yMin] == [$core_box yMin]) || ($row eq "north" && [$box yMax] == [$core_box yMax])} {
             lappend xs [$box xMin] [$box xMax]
         }
     }

@@ -38,7 +38,6 @@ set supply_volts 0.63
 
 # PLACEMENT
 set place_density 0.62
-set place_displacement {60 60}   ;# um, x and y; global placement can leave a cell deep in a pin channel
 set port_buffer BUFx4_ASAP7_75t_L
 set slew_margin 15               ;# percent under the Liberty limits, for the extraction to come
 set cap_margin 15

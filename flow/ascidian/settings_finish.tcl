@@ -16,8 +16,6 @@ set gate_balance_step 28         ;# ps at SS, one delay buffer at a gate's input
 # SRAM CLOCK BRANCH
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set sram_channel_buffer BUFx6f_ASAP7_75t_L
-set sram_far_buffer BUFx16f_ASAP7_75t_L
-set sram_far_pin 20              ;# um from the macro's near edge, beyond which a pin gets the far buffer
 set sram_clock_lead 60           ;# ps at SS ahead of the registers' mean, derived in the specification
 set sram_clock_window 15         ;# ps at SS either side of the target
 

@@ -210,24 +210,16 @@ proc build_sram_branch {pins} {
         foreach side {west east} members [list [lrange $groups 0 $half-1] [lrange $groups $half end]] {
             set trunk_net [add_clock_net sram_clock_${row}_${side}_net]
             set channel_points {}
-            # Each SRAM clock pin, 25 fF, gets its own driver in the first
-            # row past the channel mouth. The label macros' pins lie 84 um up
-            # their channel, beyond any row. Their wire needs the larger
-            # driver, and the driver hangs on the row net, a stage above the
-            # others, so that it starts early and carries trims that the ECO
-            # can take out again. Their routes came out up to 40 ps later on
-            # the global routes than on the tree builder's estimate.
+            # Each SRAM clock pin, 25 fF, gets its own driver in the channel
+            # mouth. The north channels have no rows, so the wire from there
+            # to the pins runs the height of the row.
             foreach group $members {
                 foreach entry $group {
                     lassign $entry x y iterm
-                    set box [[$iterm getInst] getBBox]
-                    set reach [expr {$row eq "north" ? $y - [$box yMin] : [$box yMax] - $y}]
-                    set far [expr {$reach > $::sram_far_pin * $dbu}]
-                    set master [expr {$far ? $::sram_far_buffer : $::sram_channel_buffer}]
                     set y [expr {$row eq "north" ? $y - 3 * $dbu : $y + 2 * $dbu}]
                     set index [llength $channel_drivers]
                     set channel_net [add_clock_net sram_clock_pin_${index}_net]
-                    set driver [add_clock_buffer sram_clock_pin_$index $master [expr {$far ? $row_net : $trunk_net}] $channel_net $x $y]
+                    set driver [add_clock_buffer sram_clock_pin_$index $::sram_channel_buffer $trunk_net $channel_net $x $y]
                     $iterm connect $channel_net
                     lappend channel_drivers [list $driver [list $iterm]]
                     lappend channel_points [list $x $y]
@@ -253,7 +245,7 @@ proc trim_sram_branch {} {
     set block [ord::get_db_block]
     set drivers {}
     foreach inst [$block getInsts] {
-        if {[string match sram_clock_pin_* [$inst getName]] && [[$inst getMaster] getName] in [list $::sram_channel_buffer $::sram_far_buffer]} {
+        if {[string match sram_clock_pin_* [$inst getName]] && [[$inst getMaster] getName] eq $::sram_channel_buffer} {
             lappend drivers $inst
         }
     }
@@ -382,7 +374,7 @@ proc trim_sram_pins {label} {
             set input [$inst findITerm A]
             set trim [[$input getNet] getFirstOutput]
             if {$trim ne "NULL"} { set trim [$trim getInst] }
-            if {[[$inst getMaster] getName] eq $::sram_channel_buffer} {
+            if {[[$inst getMaster] getName] ne $::clock_trunk_buffer} {
                 $inst swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
                 incr resized
             } elseif {$trim ne "NULL" && [string match sram_clock_trim_* [$trim getName]]} {

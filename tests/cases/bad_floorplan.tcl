@@ -4,12 +4,12 @@ read_libraries
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
-# A north macro left unmirrored (R0), a cell dropped into the keep-out and off its supply, and
+# A macro turned R180, a cell dropped into the keep-out and off its supply, and
 # the clock pin moved to the north edge.
 foreach inst [$block getInsts] {
     if {[string match *u_hist_ram* [$inst getName]] && [[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
-        $inst setOrient R0
+        $inst setOrient R180
     }
 }
 set die [$block getDieArea]
