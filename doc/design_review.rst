@@ -267,3 +267,80 @@ and the causes by the run record of the closure.
        and the SRAM trunks, BUFx6f for each SRAM pin and BUFx4 for delay.
      - release run: sign-off clocks (slew at TT); clock cells by size in the
        closure record
+
+Review of the mirrored north row
+--------------------------------
+
+After the release run the north macro row was mirrored about x, so that the
+SRAM clock pins come to the mouth of their pin channels, next to a row for
+their driver. The changed plan was reviewed in the same way as the first
+one, against the macros' LEF and Liberty views. Rows 27 and 32 changed the
+attempt, which then kept the label macros at R0 and MY. Its run met the
+clock-pin slew and missed setup by 92 ps, so the change was withdrawn and
+the plan is again the release run's (run record of the mirrored north row).
+The rows are kept with the run that answered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 27
+     - moderate
+     - The label pair puts 534 pins through one 8.64 um channel, 104% of
+       its vertical tracks at the mouth. Mirrored, the label read data would
+       leave from the far end of the channel, next to the die edge.
+     - The label macros stay at R0 and MY. Mirrored, their write-data nets
+       overflowed the global router across the macro bodies, and a channel
+       of twice the width did not cure it (run record of the mirrored north
+       row). A BUFx16f drives their clock pins instead.
+     - run of ``1c82636``: global routing without overflow, SRAM clock-pin
+       slew 29.5 to 41.6 ps at TT
+   * - 28
+     - moderate
+     - The lead at FF was derived without the 5% OCV, so short inputs next to
+       the mouth need 9 to 16 ps of added delay at the expected lead of
+       30 ps, and mirroring takes the wire delay off the north-row address
+       and enables.
+     - None to the lead. Hold is repaired on the extracted layout, and the
+       hold buffers are counted by endpoint class.
+     - run of ``1c82636``: hold met at SS and FF after the ECO, 2,296 hold
+       buffers
+   * - 29
+     - moderate
+     - The grid crosses the monitor keep-out, and cut back there the M7
+       straps of that strip are fed from the south only.
+     - Already in the flow: the grid is cut back at the keep-out, no strap
+       enters the keep-out column from the north (integration notes,
+       section Supply), and the routed layout's drop includes that strip.
+     - own floorplan check on the routed layout (keep-out free of metal);
+       sign-off ``ir``
+   * - 30
+     - minor
+     - The histogram counting loop runs from the macro's read data through
+       the incrementer back to its write data, so the lead cancels, and
+       mirrored the count bits leave 39 to 42 um up the channel.
+     - None needed: every read word is registered in the cycle it arrives
+       (specification, section Memories), so no path runs from one SRAM to
+       another.
+     - sign-off ``slack`` (setup at SS)
+   * - 31
+     - minor
+     - The 80 ps ceiling of the lead at SS rests on slack figures taken
+       before the change.
+     - The window of 45 to 75 ps stays, and setup on the SRAM inputs is
+       read on the new layout.
+     - run of ``1c82636``: SRAM clock lead 49.8 to 73.7 ps at SS on the
+       extracted layout
+   * - 32
+     - minor
+     - Mirrored about x, every pin of a north macro lies 24 nm, half an M4
+       pitch, off the tracks.
+     - Mirrored macros were lowered onto the tracks (``2a57268``), and the
+       floorplan check of the attempt failed a macro whose clock pin was off
+       them.
+     - runs of ``2a57268`` and ``1c82636``

@@ -110,3 +110,65 @@ corner named. Area is the core.
      - 0 deck violations, 0 router markers
      - 53,374
      - 2026-12-25-release.rst
+   * - north row mirrored (eight threads)
+     - ``a5541f5``
+     - clock tree; stopped in global routing once the review found the
+       mirrored pins off the M4 tracks
+     - +20.7 (placement estimate, after repair)
+     - 0
+     - -67.1 (before hold repair)
+     - not finished
+     - not routed
+     - 53,374
+     - 2026-12-25-north-row.rst
+   * - north row mirrored, on the tracks (eight threads)
+     - ``2a57268``
+     - global routing; stopped
+     - -656.4 (global routes, before repair)
+     - -205,728
+     - -375.5 (before repair)
+     - 0 after 45 extra iterations (18.66%); 13,125 with none
+     - not routed
+     - 53,374
+     - 2026-12-25-north-row.rst
+   * - label channel of 17.28 um (eight threads)
+     - working tree after ``c501c9a``
+     - global routing; stopped
+     - not read
+     - not read
+     - not read
+     - 9,793 with no extra iteration; past 43 iterations
+     - not routed
+     - 53,374
+     - 2026-12-25-north-row.rst
+   * - label macros at R0 and MY (seven and eight threads)
+     - ``765adfc``, ``86fb403``
+     - detailed placement (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 53,374
+     - 2026-12-25-north-row.rst
+   * - histogram and raw store mirrored, label BUFx16f (seven threads)
+     - ``1c82636``
+     - clean ``make signoff``: routed, ECO, GDS, views, sign-off (slack,
+       clocks and electrical fail)
+     - -92.0 (extracted)
+     - -8,541
+     - +8.5 (SS after the ECO); 2,296 hold buffers
+     - 0 after 20 extra iterations (17.87%)
+     - 1 router marker after the ECO
+     - 53,374
+     - 2026-12-25-north-row.rst
+   * - label drivers on the row net (seven threads)
+     - ``3982c82``
+     - global routing; stopped when the attempt was withdrawn
+     - -381.9 (global routes, before repair)
+     - -87,151
+     - -161.7 (before repair)
+     - not finished
+     - not routed
+     - 53,374
+     - 2026-12-25-north-row.rst

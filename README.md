@@ -16,15 +16,17 @@ the label, queue and sums macros in staggered pairs at the east end, the
 standard cells in the middle band and the keep-out in the northeast corner.
 Drawn from the GDS by `flow/lib/picture.py`.
 
-The block is **signed off**. The release run, one clean `make signoff` of
+The block is **not signed off**. The release run, one clean `make signoff` of
 commit `6b588b7`, ended `SIGNOFF PASS ascidian: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record` with all nine own checks
-passing, and `signoff run signoff/ascidian.toml --release` on its build ended
-`SIGNOFF PASS ascidian: 29 passed` (the recorded figures included). Two items
-of our own remain open (section What is open): the clock slew at TT on nine
-SRAM clock pins, which the sign-off's `clocks` check does not judge, and one
-surviving mutant without a test or proof. The RTL is frozen (specification,
-section RTL freeze).
+frozen, antenna, rebuilt, levels, faults, record`, and `signoff run
+signoff/ascidian.toml --release` on its build ended `SIGNOFF PASS ascidian: 29
+passed`. One target is missed: the clock-pin slew at TT on the SRAM clock
+pins, which the sign-off's `clocks` check does not judge (9 of 21 pins over
+60 ps, worst 89.0 ps). Three attempts did not meet it with timing met, so it
+stands in `signoff/pending` with its figure and cause, and the own check
+`check-clock-slew` fails on it (section What is open). The hand-off goes on
+from the release run's routed database (Release 1.0). One surviving mutant
+has no test or proof. The RTL is frozen (specification, section RTL freeze).
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ signoff SIGNOFF_ARGS=--record` at eight threads in a clean clone of commit
 | M6 / M7 tracks taken by the grid | 20% / 30% | 18.3% / 29.8% | release run |
 | signal and supply layers | M7 at most | no shape above M7 in the GDS | release run |
 | DRC and routing | no class beyond a stock block's, no marker | 0 deck violations beyond the stock classes, 0 router markers, no open net | release run |
-| clock-pin slew at TT | 60 ps | 42.4 ps at the 6,093 register clock pins (sign-off); **89.0 ps at the worst SRAM clock pin** (own check, reported) | release run |
+| clock-pin slew at TT | 60 ps | 42.4 ps at the 6,093 register clock pins (sign-off); **89.0 ps at the worst SRAM clock pin, 9 of 21 over: missed** (own check `check-clock-slew`, run on the release build after the check was made to fail on macro pins) | release run |
 | port-register skew | 5% of the period | 27.1 ps of 62.5 ps at SS | release run |
 | SRAM clock lead | 60 ps +-15 at SS, 5 to 45 ps at FF (specification, Clock tree) | 45.6 to 71.8 ps at SS, 20.2 to 40.3 ps at FF (ECO; `check-sram-lead` on the final layout, see below) | release run, ECO's last extraction |
 | SLVT share | 28% of instances | 0.1% (80 cells) | release run |
@@ -57,19 +59,21 @@ signoff SIGNOFF_ARGS=--record` at eight threads in a clean clone of commit
 
 ## What is open
 
-- Clock-pin slew at TT on the SRAM clock pins. Sign-off's `clocks` check
-  judges the 6,093 register clock pins (worst 42.4 ps). The own check
-  `check-clock-slew` also reads the 21 macro clock pins and reports, without
-  failing, 9 of them over 60 ps at TT, worst 89.0 ps at `g_raw[6]`. They
-  are the north-row macros, whose clock pins sit about 43 um up their pin
-  channel from the driver at the channel mouth, where the channels have no
-  rows. The release run's SPEF gives that pin's net 1.38 kohm of wire and
-  7.8 fF. Two trials on the release layouts did not meet 60 ps: a BUFx12
-  driver alone brought the worst to 80 ps, and these nets rerouted at double
-  width and spacing on M5 to M7 read 101 ps and left 12 router markers. The
-  driver must move close to the pin (rows in the north channels, or macros
-  turned so that their clock pins face the core), which changes the
-  floorplan or the clock tree and needs a new run.
+- Clock-pin slew at TT on the SRAM clock pins, missed. Sign-off's `clocks`
+  check judges the 6,093 register clock pins (worst 42.4 ps). The own check
+  `check-clock-slew` also reads the 21 macro clock pins and now fails where
+  one is over 60 ps at TT. On the release run's build it fails with 9 pins
+  over, worst 89.0 ps at `g_raw[6]`: the north-row macros, whose clock pins
+  sit 42 um (84 um for the label macros) up pin channels that have no rows,
+  with the driver at the channel mouth. Three attempts missed (run records of
+  the release and of the mirrored north row): a BUFx12 driver (80.2 ps), the
+  pin nets at double width and spacing on M5 to M7 (101.5 ps, 12 router
+  markers), and the north row mirrored about x so that the clock pins face
+  the core. The last met the target (29.5 to 41.6 ps at every SRAM pin), but
+  its sign-off failed setup (-92.0 ps at SS, where clock routes of the
+  expander came out long in the congestion next to the label pair), the
+  register clock-pin slew (82.4 ps) and the slew limit (357 ps), so it was
+  withdrawn. The item stands in `signoff/pending`.
 - One mutant survives: the raw-store bank 6 write enable stuck at 1. Each raw
   word is read once after each write, so no port shows it, but no proof of
   that has been written. Sign-off's bar (26 of 30) is met with 29 of 30.
@@ -91,9 +95,12 @@ resets and ring protocol, with the figures of these views, and say what each
 view was checked against.
 
 Sign-off status: SIGNOFF PASS on the release run and on the release bars
-(`--release`), with nothing pending. The open items above are listed, not
-waived. Later commits change documents and records and add the own check
-`check-sram-lead`, not the design or the flow.
+(`--release`), with nothing pending at the time. The clock-slew row was added
+to `signoff/pending` afterwards, when `check-clock-slew` was made to fail on
+macro clock pins; the release bars allow nothing open, and no release-bar run
+has been made since. Later commits add the own check `check-sram-lead`,
+tighten `check-clock-slew`, and record the withdrawn attempt. The design and
+the flow are the release run's.
 
 ## Layout of the repository
 
