@@ -165,3 +165,8 @@ release run's build afterwards it ends::
    check-clock-slew: FAIL 9 register and macro clock pins of clk over the 60 ps bar at TT in func (worst 89.0 ps at g_raw[6].u_raw_ram.u_macro/clk) and 1 more
 
 and the item stands in ``signoff/pending`` with that figure.
+
+Its self-test (``make check-selftest`` on the release run's placed and routed
+databases) passed 28 of 28 cases and the floorplan part 4 of 4. The new case
+gives the check a plain tree whose leaves read 93.9 ps at TT, and the check
+fails it.

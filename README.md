@@ -133,7 +133,7 @@ The test command, which CI runs on a clean clone:
 It runs `signoff run signoff/ascidian.toml --only lock,design,bench,coverage,mutants`,
 the model's own checks, the flow through detailed placement with its timing,
 floorplan and constraint checks (each seen to fail on a corrupted input), and
-`signoff run --early` on the placed database. It passed on a clean clone of `6b588b7` with an empty HOME in 815 s at four threads.
+`signoff run --early` on the placed database. It passed on a clean clone of `396c8b2` with an empty HOME in 683 s at four threads; the later commits change documents and records only.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, with the ECO
 stage on extracted parasitics (two rounds, each rerouting only the nets that
