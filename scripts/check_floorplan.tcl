@@ -292,6 +292,8 @@ foreach bterm [$block getBTerms] {
 
 # MACROS
 section macros
+# The north row stands one clock strip below the core edge.
+set north_top [expr {[$core yMax] - round($clock_strip * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macros [string map {\\ {}} [$inst getName]] $inst }
@@ -308,7 +310,7 @@ dict for {name inst} $macros {
     }
     if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} { fail "$name is off the manufacturing grid" }
     if {[$box xMax] > $keepout_lx} { fail "$name lies under the keep-out column" }
-    set row [expr {[$box yMax] == [$core yMax] ? "north" : ([$box yMin] == [$core yMin] ? "south" : "none")}]
+    set row [expr {[$box yMax] == $north_top ? "north" : ([$box yMin] == [$core yMin] ? "south" : "none")}]
     if {$row eq "none"} { fail "$name is in neither macro row" }
     if {[string match u_hist* $name] || [string match g_raw* $name] || [string match g_label* $name]} {
         if {$row ne "north"} { fail "$name is not in the north row" }
@@ -326,7 +328,7 @@ foreach row_name {north south} {
     set row_macros {}
     dict for {name inst} $macros {
         set box [$inst getBBox]
-        if {($row_name eq "north" && [$box yMax] == [$core yMax]) || ($row_name eq "south" && [$box yMin] == [$core yMin])} {
+        if {($row_name eq "north" && [$box yMax] == $north_top) || ($row_name eq "south" && [$box yMin] == [$core yMin])} {
             lappend row_macros [list [$box xMin] [$box xMax] [$inst getOrient] $name]
         }
     }
@@ -349,7 +351,7 @@ set south_tall {}
 dict for {name inst} $macros {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
     set box [$inst getBBox]
-    if {[$box yMax] == [$core yMax]} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
+    if {[$box yMax] == $north_top} { lappend north_tall [$box xMin] [$box xMax] } else { lappend south_tall [$box xMin] [$box xMax] }
 }
 if {[llength $north_tall] == 4 && [llength $south_tall] == 4} {
     set north_low [tcl::mathfunc::min {*}$north_tall]

@@ -106,11 +106,14 @@ proc place {name x y orient} {
 }
 
 # north row: HIST faces west, then pairs MY and R0
+# The row stands one clock strip below the core edge. Its clock pins are at the
+# north end of the pin channels, and the strip's rows hold their drivers.
+set north_top [expr {$core_uy - $clock_strip}]
 set x [expr {$core_lx + $pin_channel}]
 set orient R0
 foreach name $north_row {
     set inst [macro $name]
-    set y [expr {$core_uy - [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$north_top - [microns [[$inst getMaster] getHeight]]}]
     set x_end [place $name $x $y $orient]
     if {$orient eq "R0"} {
         set orient MY
@@ -155,6 +158,18 @@ if {$south_lx < $core_lx + 4 * $pin_edge_gap} {
 # than two M7 strap pitches are dropped, since their rails could miss a strap.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x [expr {$pin_channel / 2}] -halo_width_y $macro_halo -row_min_width [expr {2 * $m7_pitch}]
+
+# CLOCK STRIP
+# A soft blockage keeps the global placer's logic out of the strip over the
+# north row, so that its rows are left to the SRAM clock drivers.
+set strip_lx $core_lx
+set strip_ly [expr {$north_top + $macro_halo}]
+set strip_ux [expr {$north_tall_ux + $pin_channel / 2}]
+set strip_uy $core_uy
+set strip_blockage [odb::dbBlockage_create $block [expr {round($strip_lx * $dbu)}] [expr {round($strip_ly * $dbu)}] \
+    [expr {round($strip_ux * $dbu)}] [expr {round($strip_uy * $dbu)}]]
+$strip_blockage setSoft
+puts [format "floorplan: clock strip x %.3f .. %.3f  y %.3f .. %.3f" $strip_lx $strip_ux $strip_ly $strip_uy]
 
 # PINS
 set south_top [expr {$core_ly + [microns [[[macro g_sorted\[0\].u_sorted_ram.u_macro] getMaster] getHeight]]}]

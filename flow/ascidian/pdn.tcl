@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     # pdngen reads these names through one more substitution, so each escape
     # of the netlist's brackets is given twice more.
     set name [string map {\\ \\\\\\} [$inst getName]]
-    if {[$box yMax] == [$core_box yMax]} {
+    if {[$box yMax] == [$core_box yMax] - round($clock_strip * $dbu)} {
         dict lappend rows north $name
     } elseif {[$box yMin] == [$core_box yMin]} {
         dict lappend rows south $name
@@ -128,7 +128,9 @@ puts "pdn: $cut_back grid shapes cut back at the keep-out"
 # Each M7 strap brings its whole current in from the die edge. An M6 pair in the
 # margin, with the SRAMs' M5 straps carried out to it, hands that current to M5
 # half a micron from the pin instead of past the core edge. The vias are the
-# ones pdngen built for the same crossings over the SRAMs.
+# ones pdngen built for the same crossings over the SRAMs. In the north the
+# clock strip's rows lie between the row and the margin, so the pair there
+# joins the M7 straps only.
 proc grid_via {bottom top width height} {
     set pattern [format "via%s_%s_%d_%d_*" $bottom $top [expr {round($width * 1000)}] [expr {round($height * 1000)}]]
     foreach via [$::block getVias] {
@@ -151,7 +153,7 @@ foreach row {south north} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        if {($row eq "south" && [$box yMin] == [$core_box yMin]) || ($row eq "north" && [$box yMax] == [$core_box yMax])} {
+        if {($row eq "south" && [$box yMin] == [$core_box yMin]) || ($row eq "north" && [$box yMax] == [$core_box yMax] - round($clock_strip * $dbu))} {
             lappend xs [$box xMin] [$box xMax]
         }
     }

@@ -6,6 +6,7 @@ set outline_step 2.16            ;# lcm of the row height (0.27) and the M4 pitc
 set core_margin 2.16             ;# die edge to core edge on every side
 set pin_channel 8.64             ;# between the pin edges of a facing macro pair
 set macro_halo 1.08              ;# rows cut back above and below each macro
+set clock_strip 2.16             ;# north core edge to the north SRAM row, four rows for the SRAM clock drivers
 set keepout_size 20.0            ;# monitor keep-out in the northeast corner of the die
 
 # PINS

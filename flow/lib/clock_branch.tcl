@@ -210,13 +210,13 @@ proc build_sram_branch {pins} {
         foreach side {west east} members [list [lrange $groups 0 $half-1] [lrange $groups $half end]] {
             set trunk_net [add_clock_net sram_clock_${row}_${side}_net]
             set channel_points {}
-            # Each SRAM clock pin, 25 fF, gets its own driver in the channel
-            # mouth. The north channels have no rows, so the wire from there
-            # to the pins runs the height of the row.
+            # Each SRAM clock pin, 25 fF, gets its own driver next to it. The
+            # north pins lie at the far end of their channels, which have no
+            # rows, so their drivers go to the clock strip above the row.
             foreach group $members {
                 foreach entry $group {
                     lassign $entry x y iterm
-                    set y [expr {$row eq "north" ? $y - 3 * $dbu : $y + 2 * $dbu}]
+                    set y [expr {$row eq "north" ? [$core yMax] - round($::clock_strip / 4 * $dbu) : $y + 2 * $dbu}]
                     set index [llength $channel_drivers]
                     set channel_net [add_clock_net sram_clock_pin_${index}_net]
                     set driver [add_clock_buffer sram_clock_pin_$index $::sram_channel_buffer $trunk_net $channel_net $x $y]
@@ -226,7 +226,7 @@ proc build_sram_branch {pins} {
                 }
             }
             lassign [centroid $channel_points] x y
-            set y [expr {$row eq "north" ? [$core yMax] - 45 * $dbu : [$core yMin] + 46 * $dbu}]
+            set y [expr {$row eq "north" ? [$core yMax] - round((45 + $::clock_strip) * $dbu) : [$core yMin] + 46 * $dbu}]
             add_clock_buffer sram_clock_${row}_${side} $::clock_trunk_buffer $row_net $trunk_net $x $y
             lappend trunk_points [list $x $y]
         }
