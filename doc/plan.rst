@@ -565,6 +565,15 @@ with ingest and sorter to the west and expander, reduction and output to the
 east. The outline is derived from the frozen netlist in the section RTL freeze
 below.
 
+The south row stands on the core's south edge. The north row stands 2.16 um
+below the core's north edge, and the four rows between (the clock strip) hold
+the drivers of the north SRAM clock pins. Every macro has its clock pin at the
+north end of its pin edge, so in the north row the pins lie at the far end of
+their channels, 42 um from the middle band (84 um for the label pair), where
+the channels have no rows. A soft placement blockage keeps logic out of the
+strip. The strip is a multiple of both the row height and the M4 pitch, so the
+macro pins stay on the M4 tracks.
+
 Power grid
 ----------
 
@@ -577,8 +586,11 @@ carries part of it:
 - M7: VDD and VSS straps in pairs, 0.544 um wide, one pair every 4.48 um
   (29.8% of the M7 tracks).
 - M6: 0.288 um straps across the core every 5.94 um, pairs every 3.0 um over
-  the macro rows, and one pair in the north and south margins (17.9% of the
-  M6 tracks in all).
+  the macro rows, and one pair in the north and south margins (18.4% of the
+  M6 tracks in all). The south margin pair also takes the ends of the SRAM M5
+  straps. In the north the clock strip lies between them, so the north pair
+  joins only the M7 straps, and the strip's rails reach M6 through the core's
+  M5 straps.
 - M5: 0.216 um straps over the lanes (17% of M5 there), and 0.408 um straps
   every 1.08 um over the SRAM bodies, where signals do not need M5. The deck
   limits M5 to 0.48 um across, so 0.408 um is the widest width of the M5 width
@@ -615,9 +627,15 @@ its own small tree behind the ring's clock gate.
   synchroniser's two stages.
 - SRAM branch. A tap on the net that feeds the tree's root, a delay line of
   BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
-  row, and one BUFx6f for each SRAM clock pin (25 fF), placed at the mouth of
-  the SRAM's pin channel. The delay line and trim buffers in front of single
+  row, and one BUFx6f for each SRAM clock pin (25 fF), placed next to its pin:
+  at the mouth of the pin channel in the south row, and in the clock strip
+  above the north row. The delay line and trim buffers in front of single
   drivers bring every SRAM pin into the window below.
+- Clock-pin slew. Every register and macro clock pin must see at most 60 ps
+  at TT. A driver at the channel mouth of the north row reached its pin over
+  about 43 um of wire (1.38 kohm and 7.8 fF in the release run's SPEF), which
+  with the 25 fF pin gave up to 89 ps whatever the driver's size. In the strip
+  the wire is a few um long.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
