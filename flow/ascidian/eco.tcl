@@ -53,6 +53,12 @@ foreach net [$block getNets] {
 # may move while the placement is legalized.
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# A trim removed in this round must not lend its name to a new one, which
+# would then pass for an unchanged cell and stay locked where it was put.
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_(trim|delay)_([0-9]+)$} [$inst getName] -> kind number]} { set pad_count [expr {max($pad_count, $number)}] }
+}
 global_route -start_incremental
 trim_sram_pins $label
 report_sram_arrivals "$label: trimmed"
