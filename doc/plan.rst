@@ -566,8 +566,10 @@ east. The outline is derived from the frozen netlist in the section RTL freeze
 below.
 
 The south row stands on the core's south edge. The north row stands 2.16 um
-below the core's north edge, and the four rows between (the clock strip) hold
-the drivers of the north SRAM clock pins. Every macro has its clock pin at the
+below the core's north edge. Of the eight rows between, the four next to the
+macros fall in the 1.08 um halo that every macro keeps free of rows above and
+below, and the other four (the clock strip) hold the drivers of the north SRAM
+clock pins. Every macro has its clock pin at the
 north end of its pin edge, so in the north row the pins lie at the far end of
 their channels, 42 um from the middle band (84 um for the label pair), where
 the channels have no rows. A soft placement blockage keeps logic out of the
