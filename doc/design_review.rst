@@ -344,3 +344,78 @@ The rows are kept with the run that answered them.
        floorplan check of the attempt failed a macro whose clock pin was off
        them.
      - runs of ``2a57268`` and ``1c82636``
+
+Review of the clock strip
+-------------------------
+
+The fourth attempt at the SRAM clock-pin slew keeps the release floorplan but
+lowers the north row by 2.16 um, so that a strip of rows above it takes a
+driver next to each north clock pin. The changed plan was reviewed in the
+same way, against the macros' LEF and Liberty views, by hand calculation.
+The measured figures are from the first run of the change (``a7da411``,
+after its first ECO round) unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 33
+     - serious
+     - The 45 um risers now hang on the half-row trunk nets, so the north
+       drivers' inputs see an estimated 135 to 232 ps at TT and up to
+       251 ps at SS.
+     - None to the structure. The 60 ps bar is on register and macro clock
+       pins, the SDC sets no clock-path transition, and the other tree pins
+       are held to the Liberty limit by sign-off's ``electrical``. Measured,
+       the north driver inputs see 98.8 to 100.2 ps at TT and at most
+       106.6 ps at SS, and the worst tree pin is the south row buffer's input
+       (153.1 ps at TT).
+     - ``check-clock-slew`` (worst tree pin), sign-off ``electrical``
+   * - 34
+     - serious
+     - A BUFx6f driving the 25 fF pin gives about 69 ps at SS, so the bar
+       cannot be met at the slow corner.
+     - None needed: the bar is the specification's 60 ps at TT, as in
+       sign-off's ``clocks``. Measured, the SRAM pins see 20.4 to 31.9 ps at
+       TT and at most 46.4 ps at SS.
+     - ``check-clock-slew`` at TT
+   * - 35
+     - moderate
+     - The risers are wire delay, which does not shrink at FF like the cell
+       delays, so after a trim at SS the label pins could lead by less than
+       5 ps at FF and need hold buffers on their inputs.
+     - None to the branch. The ECO trims on the extracted layout, and the
+       FF lead is read on the final layout.
+     - ``check-sram-lead`` at SS and FF; FF hold misses by class after each
+       ECO round (none left after the second)
+   * - 36
+     - moderate
+     - Without the M5 join to the north margin pair the north row's current
+       crosses 2.16 um more on M7, about 2 to 3 mV more drop per rail, and
+       the plan named no M5 over the strip.
+     - The core's 0.216 um M5 straps cover every row outside the macro rows,
+       the strip included (specification, section Power grid). The flow's
+       estimate at placement reads 6.13% and 6.22% against 5.52% and 5.46%
+       on the release floorplan.
+     - sign-off ``ir`` on the routed layout
+   * - 37
+     - minor
+     - The legalizer ignores the soft blockage, so buffers on the north
+       macros' address and enable pins, which lie within 5 um of the strip,
+       can land in it beside the clock drivers.
+     - Accepted. The blockage only keeps the global placer's logic out, and a
+       buffer on a north pin is best placed there.
+     - own floorplan check on the routed layout (cells legal, taps within
+       reach)
+   * - 38
+     - minor
+     - The plan called the 2.16 um between the row and the core edge four
+       rows, where it holds eight, and did not state the halo.
+     - The specification now gives the halo and the strip's four rows
+       (``fe9c464``).
+     - own floorplan check in CI

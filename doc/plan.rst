@@ -593,7 +593,8 @@ carries part of it:
   straps. In the north the clock strip lies between them, so the north pair
   joins only the M7 straps, and the strip's rails reach M6 through the core's
   M5 straps.
-- M5: 0.216 um straps over the lanes (17% of M5 there), and 0.408 um straps
+- M5: 0.216 um straps over every row outside the macro rows, the lanes and
+  the clock strip included (17% of M5 there), and 0.408 um straps
   every 1.08 um over the SRAM bodies, where signals do not need M5. The deck
   limits M5 to 0.48 um across, so 0.408 um is the widest width of the M5 width
   table that it allows.
