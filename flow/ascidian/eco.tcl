@@ -14,15 +14,20 @@ set label "eco $round"
 open_corner_stage $from
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# EXTRACTED PARASITICS
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks while it is read, so the SPEF comes first. It is read
+# again after the SDC, whose port loads are otherwise timed wrongly.
+foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/$from.spef }
 read_mode func
 unset_case_analysis [get_ports scan_en]
+foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/$from.spef }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
 
-# EXTRACTED PARASITICS
-foreach corner {SS FF} { read_spef -corner $corner $::env(STAGE_DIR)/$from.spef }
 report_slack "$label: extracted"
 report_hold_classes "$label: extracted"
 report_sram_arrivals "$label: extracted"
