@@ -212,17 +212,28 @@ proc build_sram_branch {pins} {
             set channel_points {}
             # Each SRAM clock pin, 25 fF, gets its own driver next to it. The
             # north pins lie at the far end of their channels, which have no
-            # rows, so their drivers go to the clock strip above the row.
+            # rows, so their drivers go to the clock strip above the row, fed
+            # by a riser buffer at the channel mouth. The riser is then a net
+            # of its own, and a trim at one pin leaves the trunk's wires alone.
             foreach group $members {
                 foreach entry $group {
                     lassign $entry x y iterm
-                    set y [expr {$row eq "north" ? [$core yMax] - round($::clock_strip / 4 * $dbu) : $y + 2 * $dbu}]
                     set index [llength $channel_drivers]
+                    set feed_net $trunk_net
+                    if {$row eq "north"} {
+                        set mouth [expr {[[[$iterm getInst] getBBox] yMin] - round(2 * $dbu)}]
+                        set feed_net [add_clock_net sram_clock_riser_${index}_net]
+                        add_clock_buffer sram_clock_riser_$index $::sram_channel_buffer $trunk_net $feed_net $x $mouth
+                        lappend channel_points [list $x $mouth]
+                        set y [expr {[$core yMax] - round($::clock_strip / 4 * $dbu)}]
+                    } else {
+                        set y [expr {$y + 2 * $dbu}]
+                        lappend channel_points [list $x $y]
+                    }
                     set channel_net [add_clock_net sram_clock_pin_${index}_net]
-                    set driver [add_clock_buffer sram_clock_pin_$index $::sram_channel_buffer $trunk_net $channel_net $x $y]
+                    set driver [add_clock_buffer sram_clock_pin_$index $::sram_channel_buffer $feed_net $channel_net $x $y]
                     $iterm connect $channel_net
                     lappend channel_drivers [list $driver [list $iterm]]
-                    lappend channel_points [list $x $y]
                 }
             }
             lassign [centroid $channel_points] x y
