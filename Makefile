@@ -214,3 +214,4 @@ ci-model:
 
 -include checks/checks.mk
 -include checks/views.mk
+include formal/formal.mk

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--project-models", nargs="*", default=[])
     parser.add_argument("--source", choices=["auto", "kit", "liberty"], default=os.environ.get("CELL_MODELS", "auto"))
+    parser.add_argument("--clock-to-output-ns", type=float, default=0.0)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -117,6 +118,24 @@ def main():
             missing.append(master)
     if missing:
         raise SystemExit(f"cell models: no {source} model for {', '.join(missing)}")
+
+    # CLOCK TO OUTPUT
+    # The kit's flops switch in zero time. A simulation across clock branches
+    # of different depth then races, so a delay can be put on each flop's
+    # output buffer.
+    if args.clock_to_output_ns > 0:
+        if source != "kit":
+            raise SystemExit("cell models: a clock-to-output delay needs the kit models")
+        delayed = []
+        for index, text in enumerate(blocks):
+            if text.lstrip().startswith("primitive") or "altos_dff " not in text:
+                continue
+            text, count = re.subn(r"\bbuf \((QN?), (int_fwire_IQN?)\);", rf"buf #{args.clock_to_output_ns} (\1, \2);", text)
+            if count == 0:
+                raise SystemExit("cell models: a flop model without the expected output buffer")
+            blocks[index] = text
+            delayed.append(text.split("(", 1)[0].split()[-1])
+        print(f"cell models: {args.clock_to_output_ns} ns from clock to output on {len(delayed)} flops ({', '.join(delayed)})")
 
     with open(args.output, "w") as handle:
         handle.write(f"// Written by checks/cell_models.py from the {source} models of {args.netlist}.\n")

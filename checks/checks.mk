@@ -75,7 +75,7 @@ check-floorplan-final:
 own-checks:
 	@passed=0; failed=0; \
 	for check in check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
-			check-instances check-clock-slew check-sram-lead check-floorplan-final check-views; do \
+			check-instances check-clock-slew check-sram-lead check-floorplan-final check-views proofs; do \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
@@ -93,6 +93,7 @@ check-selftest:
 	$(CHECK_ENV) PYTHON_EXE=$(PYTHON_EXE) CHECK_THREADS=$(CHECK_THREADS) \
 		checks/selftest/run.sh $(SELFTEST_ODB) $(SELFTEST_NETLIST) || status=1; \
 	$(CHECKS_MAKE) check-floorplan-selftest || status=1; \
+	$(CHECKS_MAKE) proofs-bad || status=1; \
 	exit $$status
 
 # Three nets reach into the keep-out of the routed database, each by one kind

@@ -26,8 +26,11 @@ if [[ $target == *.odb ]]; then
         fail "cannot write its netlist, see $work/write_netlist.log"
     fi
 fi
-python3 checks/cell_models.py "$netlist" "$work/cells.v" --project-models "${models[@]}" > "$work/cell_models.log" 2>&1 \
-    || fail "no cell models: $(tail -1 "$work/cell_models.log")"
+# The flops get 0.1 ns from clock to output. In zero time, a shift between a
+# deep and a shallow branch of the clock tree races in the simulator, where
+# the layout has the hold margin that the sign-off checks in shift mode.
+python3 checks/cell_models.py "$netlist" "$work/cells.v" --project-models "${models[@]}" --clock-to-output-ns 0.1 \
+    > "$work/cell_models.log" 2>&1 || fail "no cell models: $(tail -1 "$work/cell_models.log")"
 
 # TRACE
 chain_list=${SCAN_CHAIN_LIST:-}
