@@ -369,13 +369,17 @@ after its first ECO round) unless a row names another.
      - The 45 um risers now hang on the half-row trunk nets, so the north
        drivers' inputs see an estimated 135 to 232 ps at TT and up to
        251 ps at SS.
-     - None to the structure. The 60 ps bar is on register and macro clock
-       pins, the SDC sets no clock-path transition, and the other tree pins
-       are held to the Liberty limit by sign-off's ``electrical``. Measured,
-       the north driver inputs see 98.8 to 100.2 ps at TT and at most
-       106.6 ps at SS, and the worst tree pin is the south row buffer's input
-       (153.1 ps at TT).
-     - ``check-clock-slew`` (worst tree pin), sign-off ``electrical``
+     - The 60 ps bar is on register and macro clock pins, the SDC sets no
+       clock-path transition, and the other tree pins are held to the
+       Liberty limit by sign-off's ``electrical``. Measured in the first run,
+       the north driver inputs saw 98.8 to 100.2 ps at TT and at most
+       106.6 ps at SS. That run also showed a second fault of the structure:
+       a trim in the last ECO round rerouted a whole half-row trunk with its
+       risers and moved the other pins on it by about 8 ps, out of the lead
+       window. A BUFx6f at the foot of each north riser now drives it alone
+       (``9113ba3``).
+     - ``check-clock-slew`` (worst tree pin), ``check-sram-lead``, sign-off
+       ``electrical``
    * - 34
      - serious
      - A BUFx6f driving the 25 fF pin gives about 69 ps at SS, so the bar

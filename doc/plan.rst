@@ -632,8 +632,10 @@ its own small tree behind the ring's clock gate.
   BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
   row, and one BUFx6f for each SRAM clock pin (25 fF), placed next to its pin:
   at the mouth of the pin channel in the south row, and in the clock strip
-  above the north row. The delay line and trim buffers in front of single
-  drivers bring every SRAM pin into the window below.
+  above the north row. In the north a second BUFx6f at the channel mouth
+  drives the 45 um (87 um for the label pair) riser up to the strip, so that
+  each riser is a net of its own. The delay line and trim buffers in front of
+  single drivers bring every SRAM pin into the window below.
 - Clock-pin slew. Every register and macro clock pin must see at most 60 ps
   at TT. A driver at the channel mouth of the north row reached its pin over
   about 43 um of wire (1.38 kohm and 7.8 fF in the release run's SPEF), which
@@ -763,17 +765,6 @@ runs:
   always lands within the 256-cycle clear pass, which is why no earlier run
   could see the difference.
 
-One mutant survives. No port can show it, but that rests on an invariant that
-has not been proved:
-
-- The write enable of a raw-store bank stuck at 1 turns each read of that bank
-  into a read followed by a write of zero. Every raw-store word is read at most
-  once after each write (by scatter, then by the expander), so no port can show
-  it. This holds only because each core point is popped at most once a frame,
-  which follows from the visited bits in the label store. A proof would have to
-  carry that invariant over the label and queue macros, so the mutant stays a
-  survivor.
-
 The figures come from ``signoff run --only bench,mutants`` before and after
 these additions.
 
@@ -789,3 +780,148 @@ these additions.
    * - after
      - 29 of 30
      - 20 of 20
+
+One mutant survives the bench, and ``make proofs`` shows that no port can see
+it, with the links between the proofs that are named below argued rather than
+checked. It is the write enable of raw-store bank 6 stuck at 1. Every read of
+that bank by scatter or by the expander then also writes the word that it
+reads. The macro returns the old word on a write cycle, so the read data are
+unchanged. The write data are zero, because ingest and the neighbour pass
+gate their data with their own enables, although the argument below does not
+depend on the value. The only effect is that the word read is overwritten.
+
+We compare the design and the mutant from the same state at the end of a
+reset of ``rst_n``. The two stay in the same state except for bank-6 words
+that were read since their last write. If no such word is read again before
+it is written, every read returns the same data in both, so every register
+and every port stays equal. The proofs show that no word of bank 6 is read
+twice without a write in between:
+
+- ingest writes detection i to bank i mod 8, word i / 8, for every i below n;
+- scatter reads every index below n once, after the last write of the frame;
+- the neighbour pass writes positions 0 to n - 1, in order and once each;
+- the expander reads only positions below n, each at most once between two
+  starts of the unit;
+- a reset can cut any phase short, and the next frame writes a word before
+  it reads it.
+
+The expander needs a real invariant. It reads a position when it selects it,
+and a selection needs the position unvisited (seed, push) or pending
+(rescan). Every claim of a position sets its visited bit in the label store,
+visited is never cleared within a frame, and only a claimed position becomes
+pending, which its rescan clears. A position is therefore claimed once, and
+the queue holds at most one entry that names it.
+
+Proofs
+~~~~~~
+
+Each proof is a task of SBY under ``formal/``. All of them are k-induction on
+smtbmc with z3 (unrolled, bit-vector logic), with the clock gates modelled
+(``multiclock``) and ``scan_en`` free. The depth counts steps of that model,
+two to a clock cycle. The times are from one run of ``make proofs`` at four
+solver processes, which took 3 min 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - shows
+     - depth
+     - time (s)
+   * - ``raw_order``
+     - at the top level no bank-6 word is read twice without a write; the
+       expander reads each mask and each label word of the frame as the
+       neighbour pass of the same frame wrote it, and no other unit uses
+       those words meanwhile
+     - 2
+     - 3
+   * - ``neighbour_writes``
+     - the neighbour pass writes raw-store words and label words in order,
+       each once; a mask names only positions 0 to n - 1; labels are
+       unvisited and not pending, with no core flag at or above n
+     - 2
+     - 26
+   * - ``expander_reads_queue``
+     - pipeline and queue pointers; a live queue slot was written after the
+       start
+     - 1
+     - 2
+   * - ``expander_reads_entry``
+     - every queue entry names only positions of the frame
+     - 1
+     - 16
+   * - ``expander_reads_word``
+     - label reads and writes stay in the frame's label words
+     - 1
+     - 2
+   * - ``expander_reads_frame``
+     - every position read is below n; the copies of the tracked label agree
+     - 1
+     - 2
+   * - ``expander_reads_link``
+     - ring index, mask bit and head offset name the same position
+     - 1
+     - 5
+   * - ``expander_reads_entry_copies``, ``fetched_copies``, ``copies``,
+       ``pops``, ``claims``, ``life``
+     - each position is read at most once between starts of the unit
+     - 1
+     - 6, 4, 201, 4, 94, 219
+
+The top-level proof keeps ingest, sorter and output as they are. It replaces
+every macro by free read data and cuts the neighbour pass and the expander,
+whose outputs then follow the contracts that ``neighbour_writes`` and
+``expander_reads`` prove. In turn ``raw_order`` asserts what those proofs
+assume of their surroundings: a unit is started only when idle, n is 1 to
+2,048 and held through the pass, the expander reads masks and label words
+that the neighbour pass of the same frame wrote, and no other unit touches
+those words or their macro port during the expansion. Each assumption of one
+proof is thus an assertion of another. An assumption in a cycle concerns
+that cycle's inputs or earlier cycles only, so the first cycle in which any
+of them failed would contradict the proof that asserts it.
+
+The expander proof follows one free position and one free queue slot and
+abstracts the three stores around the unit. Each abstraction allows every
+behaviour of the real store:
+
+- Label store: only the four bits of the tracked position are kept, and
+  every other field reads as a free value. At a start the bits hold what the
+  neighbour pass writes.
+- Queue store: the last entry written that names the tracked position is kept
+  with its slot. A read of any other slot returns a free entry that names
+  only positions of the frame and not the tracked one. The proof shows that
+  every live slot was written after the start, that every entry written fits
+  the frame and that at most one entry names the position, so a real read
+  never returns anything else.
+- Raw store: the mask read is free but names only positions of the frame.
+
+The expander facts are proved in groups, and a task assumes the groups
+proved before it. The six tasks at the end rest on each other, so each
+assumes the facts of the others only as they held a cycle before, and
+together they show by induction over cycles that all of them hold. In
+``neighbour_writes`` the distance and velocity compare of each lane is cut,
+so a lane with an occupied slot may match or not.
+
+Some links are argued here and not checked by a tool:
+
+- The expander assumes that every mask it reads fits its position, and that
+  its label words start as the neighbour pass writes them. Both follow from
+  two proved facts, that ``raw_order`` shows the word read to be the
+  neighbour pass's write of the same frame and that ``neighbour_writes``
+  shows what that write holds, but no proof joins the two.
+- The expander's assumptions on queue reads (an entry fits the frame, and a
+  slot other than the tracked one never names the tracked position) rest on
+  the ordering argument above over the cycles of the six last tasks.
+- The step from the proved order of accesses to equal ports is the
+  simulation argument of this section.
+
+``make proofs-bad`` copies the expander into the build folder with the seed's
+own visited bit left clear and runs the expander tasks on the copy. The chain
+must fail, and it does: ``expander_reads_link`` no longer holds by induction
+(its status is UNKNOWN, not a trace from reset). It is part of ``make
+check-selftest``.
+
+The proofs claim nothing before the first reset. The cluster sums, the
+histogram, the sorted store and the threshold ring are free in them, since no
+raw-store access depends on their contents. The bench's mutant check still
+counts this mutant as a survivor, and the proofs are what closes it.
