@@ -353,7 +353,10 @@ lowers the north row by 2.16 um, so that a strip of rows above it takes a
 driver next to each north clock pin. The changed plan was reviewed in the
 same way, against the macros' LEF and Liberty views, by hand calculation.
 The measured figures are from the first run of the change (``a7da411``,
-after its first ECO round) unless a row names another.
+after its first ECO round) unless a row names another. On the last run of the
+change (``ac30955``) the SRAM clock pins read 22.4 to 31.2 ps at TT, the lead
+45.6 to 69.9 ps at SS and 16.6 to 34.6 ps at FF, and the drop 2.45% (VDD) and
+2.55% (VSS).
 
 .. list-table::
    :header-rows: 1

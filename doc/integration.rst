@@ -10,8 +10,11 @@ edge, and the supply enters as M7 straps on the north and south edges. The
 monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
-that ``make views`` wrote from the routed layout of the release run, one clean
-``make signoff`` of commit ``6b588b7`` (README, section Release 1.0).
+that ``make views`` wrote from the routed layout of the clock-strip run, one
+clean ``make signoff`` of commit ``ac30955``. That run did not pass sign-off
+(7 register clock pins over the slew bar, README, section What is open), and
+the views of Release 1.0 (commit ``6b588b7``) differ from these in the west
+pin band and, by a few ps, in the port timing.
 
 Views
 -----
@@ -76,7 +79,7 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the release run.
+Positions are the pin centres in the layout of the clock-strip run.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +91,7 @@ Positions are the pin centres in the layout of the release run.
    * - ``det_valid``, ``det_data[63:0]``, ``det_last``, ``det_ready``, ``rst_n``
      - west
      - M4
-     - y = 85.36 to 91.79 um
+     - y = 83.72 to 90.16 um
    * - ``clu_valid``, ``clu_data[127:0]``, ``clu_last``, ``clu_ready``
      - east
      - M4
@@ -132,7 +135,7 @@ the same x positions. Positions are strap centres.
      - 65 ends, x = 3.28 to 290.00 um
      - 69 ends, x = 3.28 to 307.92 um
 
-No strap enters the keep-out column from the north. The release run drew
+No strap enters the keep-out column from the north. The clock-strip run drew
 151 mW in the workload at SS, so each net carries about 240 mA at 0.63 V, on
 average 1.8 mA a strap end. The figure is an estimate: 144 mW of it is the
 SRAMs' power from their typical-only Liberty models.
@@ -141,9 +144,9 @@ The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
-the block 3% a rail. The release run dropped 1.39% (8.76 mV) on VDD and
-1.45% (9.12 mV) on VSS, worst near the lanes' clock buffers in the
-middle of the block. Both figures are estimates for the same reason as the
+the block 3% a rail. The clock-strip run dropped 2.45% (15.5 mV) on VDD and
+2.55% (16.1 mV) on VSS, worst under the label pair (1.39% and 1.45% in the
+release run, whose north margin pair also took the SRAM M5 straps). Both figures are estimates for the same reason as the
 power.
 
 Keep-out
@@ -177,13 +180,13 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 347 to 530 ps
-     - 224 to 356 ps
+     - 347 to 533 ps
+     - 227 to 355 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - 126 to 154 ps
+     - 126 to 153 ps
      - 80 to 97 ps
 
 ``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
@@ -192,9 +195,9 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 448 ps (``clk``) and 182 ps
-(``clk_ring``) at SS, and 280 ps and 107 ps at FF, with the signed-off
-constraints on the release run's layout. The top's tree
+which the port budgets count from, was 447 ps (``clk``) and 180 ps
+(``clk_ring``) at SS, and 275 ps and 106 ps at FF, with the sign-off
+constraints on the clock-strip run's layout. The top's tree
 balances the block's clock pin to that mean.
 
 Port timing
@@ -216,34 +219,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -236 to -202 ps
-     - 303 to 372 ps
-     - -169 to -124 ps
-     - 207 to 226 ps
+     - -237 to -191 ps
+     - 290 to 369 ps
+     - -169 to -122 ps
+     - 205 to 225 ps
    * - ``clu_ready``
-     - 221 ps
-     - 295 ps
-     - 72 ps
-     - 215 ps
+     - 193 ps
+     - 323 ps
+     - 64 ps
+     - 223 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 26 to 430 ps
+     - 30 to 289 ps
      - 39 to 56 ps
-     - 2.7 to 253 ps
-     - 35 to 39 ps
+     - 5.1 to 152 ps
+     - 35 to 40 ps
    * - ``scan_in[6:0]``
-     - -260 to -31 ps
-     - 165 to 359 ps
-     - -161 to 24 ps
-     - 74 to 221 ps
+     - -258 to -140 ps
+     - 266 to 356 ps
+     - -166 to -69 ps
+     - 152 to 226 ps
    * - ``scan_in[7]``
-     - -44 ps
-     - 107 ps
-     - -29 ps
-     - 65 ps
+     - -46 ps
+     - 109 ps
+     - -31 ps
+     - 67 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -292 ps, -59 ps
+     - -319 ps, -51 ps
      - not checked
-     - -187 ps, -42 ps
+     - -201 ps, -40 ps
      - not checked
 
 .. list-table::
@@ -253,24 +256,23 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 672 to 779 ps
-     - 388 to 444 ps
+     - 657 to 760 ps
+     - 377 to 432 ps
    * - ``clu_*`` outputs
-     - 514 to 627 ps
-     - 317 to 383 ps
+     - 524 to 646 ps
+     - 318 to 382 ps
    * - ``ring_out``
-     - 327 to 385 ps
-     - 189 to 222 ps
+     - 339 to 400 ps
+     - 196 to 230 ps
    * - ``scan_out[6:0]``
-     - 500 to 739 ps
-     - 314 to 499 ps
+     - 531 to 740 ps
+     - 322 to 492 ps
    * - ``scan_out[7]``
-     - 244 to 277 ps
-     - 149 to 169 ps
+     - 232 to 264 ps
+     - 141 to 161 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
-long wires from their last flops. The slowest, ``scan_out[5]``, gains about
-4.5 ps a fF of load at SS.
+long wires from their last flops.
 
 How the models are made and used:
 
@@ -353,9 +355,9 @@ What the views were checked against
 ``make check-views`` runs the checks below on ``build/views`` and the final
 layout they were written from. ``make check-views-selftest`` shows the first
 two failing on copies with one fault each, and ``make check-selftest`` does the
-same for the other two. The results below are those of the release run's
+same for the other two. The results below are those of the clock-strip run's
 views. The LEF and timing faults listed with them failed their checks on
-copies of these views (``check-views-selftest``, 13 of 13 cases as expected);
+copies of the release run's views (``check-views-selftest``, 13 of 13 cases as expected);
 the self-tests of the GDS and grid checks were run on earlier builds.
 
 .. list-table::
@@ -379,7 +381,7 @@ the self-tests of the GDS and grid checks were run on earlier builds.
        once at 30 fF on the outputs (between two points of the tables); the
        model is read in OpenSTA with its early library
      - pass at SS and FF: every timed port within 0.05 ps at 5 fF and
-       within 0.8 ps at 30 fF, against a tolerance of 5 ps; fails on a model
+       within 1.1 ps at 30 fF, against a tolerance of 5 ps; fails on a model
        with the ``det_data`` setup 20 ps short, on the late model read as the
        early one, on the FF model given as SS and on a truncated model
    * - GDS (``check-gds-layers`` on ``build/views``)
@@ -388,7 +390,7 @@ the self-tests of the GDS and grid checks were run on earlier builds.
      - pass
    * - grid (``check-grid-tracks``)
      - M6 and M7 track share of the grid in the final database
-     - pass: M6 18.3% (limit 20%), M7 29.8% (limit 30%)
+     - pass: M6 18.4% (limit 20%), M7 29.8% (limit 30%)
 
 The timing check shares the full STA setup with the model step, so it shows
 that the Liberty files reproduce full STA when read by a timer, not that the

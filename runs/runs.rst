@@ -172,3 +172,36 @@ corner named. Area is the core.
      - not routed
      - 53,374
      - 2026-12-25-north-row.rst
+   * - clock strip, first run (eight threads)
+     - ``a7da411``
+     - clean ``make signoff``: routed; stopped in the second ECO round
+       (DPL-0033, a new trim under a removed one's name)
+     - -32.7 (extracted, first ECO round)
+     - -254
+     - -11.2 (FF, first ECO round)
+     - 0 (16.02%)
+     - 0 router markers
+     - 53,374
+     - 2026-12-25-clock-strip.rst
+   * - clock strip, second run (eight threads)
+     - ``fe9c464``
+     - clean ``make signoff``: routed, ECO, GDS, views, sign-off (slack
+       fails on port hold; ``check-sram-lead`` and ``check-scan`` fail)
+     - +12.4 (extracted)
+     - 0
+     - -41.1 (SS, 65 port endpoints)
+     - 0 (16.02%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-25-clock-strip.rst
+   * - clock strip with riser buffers (eight threads)
+     - ``9113ba3``, own checks at ``ac30955``
+     - clean ``make signoff``: routed, ECO, GDS, views, sign-off (clocks
+       fails on 7 register pins; ``check-clock-slew`` fails on the same)
+     - +14.3 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0 (16.04%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-25-clock-strip.rst
