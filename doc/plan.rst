@@ -619,6 +619,17 @@ its own small tree behind the ring's clock gate.
   under one leaf buffer and chooses BUFx4 to BUFx12 by load, with BUFx12 at the
   root. Clock wires are estimated with the M5 resistance (19 ohm/um) instead of
   the platform's 51 ohm/um.
+- Leaves across a macro. The builder's clusters can hold registers from both
+  sides of a macro, whose leaf wire must then run round or over it. In the
+  run of the clock strip one expander leaf held 9 registers east of the label
+  pair and 7 west of it, and its route came out at 5.0 kohm, so the west
+  registers saw 146 ps. Right after the tree, every leaf whose registers lie
+  on both sides of a macro is split. The far group gets a copy of the leaf
+  buffer at its centroid, fed from the branch of the nearest leaf buffer of
+  the same clock gate and depth on its own side. The tree of the frozen
+  netlist has three such leaves, one of the expander and two of the
+  reduction, and a CTS delay buffer of the root whose two clock gate loads
+  straddle a macro, which keeps its wire since no leaf of that depth is near.
 - Gated subtrees. After the tree, the mean arrival of each gate's registers is
   compared with the latest subtree, and an early subtree gets delay buffers at
   its gate's clock input, one per 28 ps at SS. This keeps the skew between

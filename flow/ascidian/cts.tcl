@@ -30,6 +30,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+split_leaves_at_macros
 
 # PROPAGATED CLOCKS
 # Port delays now count from the mean register arrival. The scan enable is left

@@ -79,6 +79,123 @@ proc clock_sinks_below {net} {
     return $sinks
 }
 
+# LEAVES ACROSS A MACRO
+# The tree builder can hang registers from both sides of a macro on one leaf,
+# whose wire must then run round or over the macro, and the far registers see a
+# slow edge. The far group gets a copy of the leaf buffer, fed from the branch
+# of the nearest leaf buffer of the same clock source on its own side.
+proc leaf_sinks {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_buffer $inst]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {[llength $sinks] > 1} { dict set leaves $inst $sinks }
+    }
+    return $leaves
+}
+
+proc clock_source {inst} {
+    set depth 0
+    while {[is_buffer $inst]} {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [list [$net getName] $depth] }
+        set inst $driver
+        incr depth
+    }
+    return [list [$inst getName] $depth]
+}
+
+# The macro edges, on one axis, of a macro that stands wholly between two
+# neighbouring sinks and across the sinks' span on the other axis.
+proc macro_cut {sinks macros axis} {
+    set other [expr {1 - $axis}]
+    set positions [lsort -integer [lmap sink $sinks { lindex [[$sink getInst] getLocation] $axis }]]
+    set spans [lsort -integer [lmap sink $sinks { lindex [[$sink getInst] getLocation] $other }]]
+    set span_low [lindex $spans 0]
+    set span_high [lindex $spans end]
+    foreach low [lrange $positions 0 end-1] high [lrange $positions 1 end] {
+        foreach box $macros {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            set edges [expr {$axis ? [list $y0 $y1] : [list $x0 $x1]}]
+            set across [expr {$axis ? [list $x0 $x1] : [list $y0 $y1]}]
+            if {[lindex $edges 0] < $low || [lindex $edges 1] > $high} continue
+            if {[lindex $across 0] >= $span_high || [lindex $across 1] <= $span_low} continue
+            return $edges
+        }
+    }
+    return ""
+}
+
+proc split_leaves_at_macros {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    set leaves [leaf_sinks]
+    set split 0
+    dict for {buffer sinks} $leaves {
+        foreach axis {0 1} {
+            set edges [macro_cut $sinks $macros $axis]
+            if {$edges eq ""} continue
+            set low_edge [lindex $edges 0]
+            set driver_low [expr {[lindex [$buffer getLocation] $axis] < $low_edge}]
+            set far {}
+            foreach sink $sinks {
+                set sink_low [expr {[lindex [[$sink getInst] getLocation] $axis] < $low_edge}]
+                if {$sink_low != $driver_low} { lappend far $sink }
+            }
+            lassign [centroid [lmap sink $far { [$sink getInst] getLocation }]] x y
+
+            # Feed from the nearest leaf buffer of the same source on the far side.
+            lassign [clock_source $buffer] source depth
+            set feed ""
+            set best ""
+            dict for {candidate candidate_sinks} $leaves {
+                if {$candidate eq $buffer} continue
+                set location [$candidate getLocation]
+                if {([lindex $location $axis] < $low_edge) == $driver_low} continue
+                if {[clock_source $candidate] ne [list $source $depth]} continue
+                set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set feed [[$candidate findITerm A] getNet]
+                }
+            }
+            if {$feed eq ""} {
+                puts "$::stage_label: leaf [[[$buffer findITerm Y] getNet] getName] spans a macro, no leaf of $source at depth $depth beyond it"
+                break
+            }
+
+            set net_name [[[$buffer findITerm Y] getNet] getName]_far
+            set far_net [add_clock_net $net_name]
+            foreach sink $far {
+                $sink disconnect
+                $sink connect $far_net
+            }
+            add_clock_buffer [$buffer getName]_far [[$buffer getMaster] getName] $feed $far_net $x $y
+            puts [format "%s: %d of %d registers of %s moved to %s, fed from %s, at (%.1f, %.1f)" \
+                $::stage_label [llength $far] [llength $sinks] [[[$buffer findITerm Y] getNet] getName] $net_name \
+                [$feed getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            incr split
+            break
+        }
+    }
+    puts "$::stage_label: $split leaves split at a macro"
+}
+
 # GATED SUBTREES
 # Each core clock gate's registers are compared with the latest subtree, and an
 # early subtree is delayed at its gate's clock input by whole buffers.
