@@ -426,3 +426,42 @@ change (``ac30955``) the SRAM clock pins read 22.4 to 31.2 ps at TT, the lead
      - The specification now gives the halo and the strip's four rows
        (``fe9c464``).
      - own floorplan check in CI
+
+Review of the leaf split
+------------------------
+
+After the tree is built, a leaf whose registers lie on both sides of a macro
+is split, and the far group gets a copy of the leaf buffer fed from a branch
+on its own side (specification, section Clock tree). The change was reviewed
+against the tree of the frozen netlist at ``8_cts``. The measured figures are
+from the clean run of ``a381da5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 39
+     - moderate
+     - The copy takes its clock from another leaf's branch, so the far group
+       no longer arrives with its former neighbours. A path between the two
+       groups of one leaf, which had almost no skew, now carries the skew of
+       two branches.
+     - The feed is taken at the same depth under the same clock gate, and
+       the gated subtrees are balanced and the scan chains ordered after the
+       split. Hold and setup are repaired on the extracted layout. Measured,
+       setup is +10.2 ps at SS and hold +9.6 ps at SS and +9.5 ps at FF.
+     - sign-off ``slack`` in both modes at SS and FF
+   * - 40
+     - minor
+     - A net that straddles a macro with no leaf of its depth beyond it is
+       left as it is. On the frozen netlist this is a BUFx12 delay buffer of
+       the root whose two clock-gate loads stand 173 um apart.
+     - Accepted. Its loads are the two gates' clock inputs, behind their
+       delay buffers once the subtrees are balanced. They have no 60 ps bar,
+       and sign-off holds them to the Liberty slew limit.
+     - sign-off ``electrical``; ``check-clock-slew`` reads every tree pin

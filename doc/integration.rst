@@ -10,11 +10,8 @@ edge, and the supply enters as M7 straps on the north and south edges. The
 monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
-that ``make views`` wrote from the routed layout of the clock-strip run, one
-clean ``make signoff`` of commit ``ac30955``. That run did not pass sign-off
-(7 register clock pins over the slew bar, README, section What is open), and
-the views of Release 1.0 (commit ``6b588b7``) differ from these in the west
-pin band and, by a few ps, in the port timing.
+that ``make views`` wrote from the routed layout of the release run of
+Release 1.1, one clean ``make signoff`` of commit ``59d55d7``.
 
 Views
 -----
@@ -79,7 +76,7 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the clock-strip run.
+Positions are the pin centres in the layout of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +132,7 @@ the same x positions. Positions are strap centres.
      - 65 ends, x = 3.28 to 290.00 um
      - 69 ends, x = 3.28 to 307.92 um
 
-No strap enters the keep-out column from the north. The clock-strip run drew
+No strap enters the keep-out column from the north. The release run drew
 151 mW in the workload at SS, so each net carries about 240 mA at 0.63 V, on
 average 1.8 mA a strap end. The figure is an estimate: 144 mW of it is the
 SRAMs' power from their typical-only Liberty models.
@@ -144,9 +141,9 @@ The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
-the block 3% a rail. The clock-strip run dropped 2.45% (15.5 mV) on VDD and
+the block 3% a rail. The release run dropped 2.45% (15.5 mV) on VDD and
 2.55% (16.1 mV) on VSS, worst under the label pair (1.39% and 1.45% in the
-release run, whose north margin pair also took the SRAM M5 straps). Both figures are estimates for the same reason as the
+run of Release 1.0, whose north margin pair also took the SRAM M5 straps). Both figures are estimates for the same reason as the
 power.
 
 Keep-out
@@ -180,14 +177,14 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 347 to 533 ps
-     - 227 to 355 ps
+     - 351 to 525 ps
+     - 224 to 347 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - 126 to 153 ps
-     - 80 to 97 ps
+     - 127 to 155 ps
+     - 81 to 98 ps
 
 ``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
 ``clk_ring`` is asynchronous to it. The block has its own synchronisers for the
@@ -195,9 +192,9 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 447 ps (``clk``) and 180 ps
-(``clk_ring``) at SS, and 275 ps and 106 ps at FF, with the sign-off
-constraints on the clock-strip run's layout. The top's tree
+which the port budgets count from, was 447 ps (``clk``) and 184 ps
+(``clk_ring``) at SS, and 276 ps and 108 ps at FF, with the sign-off
+constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
 
 Port timing
@@ -219,34 +216,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -237 to -191 ps
-     - 290 to 369 ps
-     - -169 to -122 ps
-     - 205 to 225 ps
+     - -236 to -191 ps
+     - 291 to 368 ps
+     - -169 to -125 ps
+     - 206 to 226 ps
    * - ``clu_ready``
-     - 193 ps
-     - 323 ps
-     - 64 ps
-     - 223 ps
+     - 199 ps
+     - 324 ps
+     - 66 ps
+     - 220 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 30 to 289 ps
-     - 39 to 56 ps
-     - 5.1 to 152 ps
-     - 35 to 40 ps
+     - 26 to 285 ps
+     - 41 to 60 ps
+     - 2.2 to 154 ps
+     - 36 to 42 ps
    * - ``scan_in[6:0]``
-     - -258 to -140 ps
-     - 266 to 356 ps
-     - -166 to -69 ps
-     - 152 to 226 ps
+     - -258 to -100 ps
+     - 233 to 358 ps
+     - -170 to -30 ps
+     - 123 to 228 ps
    * - ``scan_in[7]``
-     - -46 ps
-     - 109 ps
-     - -31 ps
-     - 67 ps
+     - -48 ps
+     - 111 ps
+     - -32 ps
+     - 69 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -319 ps, -51 ps
+     - -319 ps, -55 ps
      - not checked
-     - -201 ps, -40 ps
+     - -202 ps, -42 ps
      - not checked
 
 .. list-table::
@@ -257,18 +254,18 @@ clock at the block's clock pin:
      - clock to output at FF, early to late
    * - ``det_ready``
      - 657 to 760 ps
-     - 377 to 432 ps
+     - 378 to 433 ps
    * - ``clu_*`` outputs
-     - 524 to 646 ps
-     - 318 to 382 ps
+     - 509 to 621 ps
+     - 310 to 370 ps
    * - ``ring_out``
-     - 339 to 400 ps
-     - 196 to 230 ps
+     - 340 to 400 ps
+     - 197 to 231 ps
    * - ``scan_out[6:0]``
-     - 531 to 740 ps
-     - 322 to 492 ps
+     - 512 to 790 ps
+     - 314 to 543 ps
    * - ``scan_out[7]``
-     - 232 to 264 ps
+     - 232 to 265 ps
      - 141 to 161 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
@@ -355,9 +352,9 @@ What the views were checked against
 ``make check-views`` runs the checks below on ``build/views`` and the final
 layout they were written from. ``make check-views-selftest`` shows the first
 two failing on copies with one fault each, and ``make check-selftest`` does the
-same for the other two. The results below are those of the clock-strip run's
+same for the other two. The results below are those of the release run's
 views. The LEF and timing faults listed with them failed their checks on
-copies of the release run's views (``check-views-selftest``, 13 of 13 cases as expected);
+copies of the views of Release 1.0 (``check-views-selftest``, 13 of 13 cases as expected);
 the self-tests of the GDS and grid checks were run on earlier builds.
 
 .. list-table::

@@ -205,3 +205,26 @@ corner named. Area is the core.
      - 0 beyond the stock classes
      - 53,374
      - 2026-12-25-clock-strip.rst
+   * - leaf split (eight threads)
+     - ``a381da5``
+     - clean ``make signoff``: routed, ECO, GDS, views, sign-off (clocks
+       fails only on its pending row, under which nothing failed); every
+       own check passes
+     - +10.2 (extracted)
+     - 0
+     - +9.5 (FF)
+     - 0 (15.95%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-26-leaf-split.rst
+   * - release run of Release 1.1 (eight threads)
+     - ``59d55d7``
+     - clean ``make signoff``: SIGNOFF PASS, every own check passes;
+       ``--release`` passes on the same build
+     - +10.2 (extracted)
+     - 0
+     - +9.5 (FF)
+     - 0 (15.95%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-26-leaf-split.rst
