@@ -54,7 +54,7 @@ global-place: scan
 		-- $(OPENROAD) flow/ascidian/place.tcl
 
 detail-place: global-place
-	@$(STAGE) detail_place "$(STAGE_DIR)/6_detail_place.odb" $(STAMPS)/global_place flow/ascidian/detail.tcl $(COMMON) $(CONSTRAINTS) \
+	@$(STAGE) detail_place "$(STAGE_DIR)/6_detail_place.odb" $(STAMPS)/global_place flow/ascidian/detail.tcl flow/lib/spares.tcl $(COMMON) $(CONSTRAINTS) \
 		-- $(OPENROAD) flow/ascidian/detail.tcl
 
 stitch: detail-place

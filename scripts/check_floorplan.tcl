@@ -45,9 +45,9 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
     }
 }
 set utilization [expr {($synth_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization > $target_utilization + 1e-6 || $utilization < $target_utilization - $utilization_tolerance} {
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fail [format "utilization %.2f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * ($target_utilization - $utilization_tolerance)}] [expr {100 * $target_utilization}]]
+        [expr {100 * ($target_utilization - $utilization_tolerance)}] [expr {100 * ($target_utilization + $utilization_tolerance)}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -63,6 +63,10 @@ section outline
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $aspect_ratio) > 0.05} { fail [format "core aspect %.3f is not %.2f" $aspect $aspect_ratio] }
 if {$die_width <= $die_height} { fail "the long side of the die is not east-west" }
+lassign $die_size frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
+    fail [format "die %.3f x %.3f um is not the frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+}
 lappend notes [format "die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" $die_width $die_height $core_width $core_height $aspect]
 
 # KEEP-OUT

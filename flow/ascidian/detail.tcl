@@ -1,5 +1,6 @@
 source $::env(ROOT)/flow/lib/platform.tcl
 source $::env(ROOT)/flow/ascidian/settings.tcl
+source $::env(ROOT)/flow/lib/spares.tcl
 
 open_stage 5_global_place
 read_mode func
@@ -22,9 +23,16 @@ insert_buffer -net [$scan_enable_net getName] -buffer_cell $port_buffer -buffer_
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+# SPARE CELLS
+# The clusters are placed after the repairs, so that no repair step sees their
+# ties, and legalized with the rest. From here on they keep their places.
+place_spare_clusters
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+fix_spares
+check_spare_reach
 check_placement -verbose
 
 # SUPPLY CHECKS

@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} { return [expr {double($value) / $::dbu}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
-proc snap_near {value step} { return [expr {round($value / $step) * $step}] }
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 
 # OUTLINE
+# The outline was frozen with the RTL. A netlist whose area would no longer
+# give the target utilization within the tolerance stops the stage, rather
+# than moving the die, the rows, the macros and the pins.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,15 +23,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set wanted_core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [snap_near [expr {sqrt($wanted_core_area / $aspect_ratio)}] $outline_step]
-set core_width [snap_up [expr {$wanted_core_area / $core_height}] $outline_step]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
 set core_lx $core_margin
 set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
+set core_ux [expr {$die_width - $core_margin}]
+set core_uy [expr {$die_height - $core_margin}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -41,6 +40,10 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
     $die_width $die_height $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    error [format "floorplan: the netlist gives %.2f%% utilization in the frozen outline, outside %.0f%% +- %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # KEEP-OUT
 # The monitor corner is blocked for placement and on every routing layer, so

@@ -1,8 +1,8 @@
 # FLOORPLAN
+set die_size {313.20 177.12}     ;# um, frozen with the RTL
 set target_utilization 0.46      ;# cells and macros over the core, before buffering
-set utilization_tolerance 0.01   ;# outline rounding may take it this far below the target
-set aspect_ratio 1.8             ;# core width over core height
-set outline_step 2.16            ;# lcm of the row height (0.27) and the M4 pitch (0.048)
+set utilization_tolerance 0.01   ;# either side of the target
+set aspect_ratio 1.8             ;# core width over core height, held by the floorplan check
 set core_margin 2.16             ;# die edge to core edge on every side
 set pin_channel 8.64             ;# between the pin edges of a facing macro pair
 set macro_halo 1.08              ;# rows cut back above and below each macro
@@ -36,6 +36,17 @@ set margin_m6_offset 0.144       ;# outer M6 strap of the die margin pair, from 
 set track_share_limit {M6 0.20 M7 0.30}
 set supply_pin_length 1.0        ;# VDD and VSS pins at both ends of every M7 strap
 set supply_volts 0.63
+
+# SPARE CELLS
+# A cluster of general gates and a scan flop on every tile of the grid, in the
+# Vt of most of the logic. Derived in the specification, section Spare cells.
+set spare_cluster {INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XNOR2x1 1 BUFx4 1 SDFHx1 1}
+set spare_flavour L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch 25.0             ;# um, largest tile of the grid
+set spare_reach 25.0             ;# um, farthest a core register may lie from a cluster
+set spare_edge_clearance 8.64    ;# um from the core edge, clear of the pin bands and their port buffers
+set spare_macro_clearance 2.16   ;# um from every macro, clear of its halo and pin channel
 
 # PLACEMENT
 set place_density 0.62
