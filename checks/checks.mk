@@ -20,7 +20,7 @@ CHECK_ENV := env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) TMPDIR=
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
+.PHONY: check-four-state check-scan check-gds-layers check-gds-keepout check-grid-tracks check-slvt \
 	check-instances check-clock-slew check-sram-lead check-floorplan-final own-checks check-selftest \
 	check-floorplan-selftest check-sram-lead-selftest
 
@@ -38,6 +38,10 @@ check-scan:
 
 check-gds-layers:
 	@$(CHECK_ENV) $(PYTHON_EXE) checks/gds_layers.py $(CHECK_GDS)
+
+# The keep-out is the die's northeast corner of keepout_size, fill included.
+check-gds-keepout:
+	@$(CHECK_ENV) $(PYTHON_EXE) checks/gds_keepout.py $(CHECK_GDS) flow/ascidian/settings.tcl
 
 check-grid-tracks:
 	@$(CHECK_ENV) CHECK_DB=$(CHECK_ODB) $(CHECK_OPENROAD) checks/grid_tracks.tcl
@@ -74,7 +78,7 @@ check-floorplan-final:
 # Every check is run, and the closing line counts them.
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-four-state check-scan check-gds-layers check-grid-tracks check-slvt \
+	for check in check-four-state check-scan check-gds-layers check-gds-keepout check-grid-tracks check-slvt \
 			check-instances check-clock-slew check-sram-lead check-floorplan-final check-views proofs; do \
 		if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \

@@ -25,12 +25,14 @@ foreach inst [$block getInsts] {
 # COMPOSITION
 # Every instance falls in one class, by type and by the name that the flow
 # step which added it gives.
-set classes {synthesized 0 ties 0 taps 0 clock_tree 0 hold_buffers 0 repair 0 port_buffers 0 macros 0 fill 0}
+set classes {synthesized 0 ties 0 taps 0 clock_tree 0 hold_buffers 0 repair 0 port_buffers 0 spares 0 macros 0 fill 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     set type [$master getType]
-    if {[$master isBlock]} {
+    if {[string match spare_* $name]} {
+        dict incr classes spares
+    } elseif {[$master isBlock]} {
         dict incr classes macros
     } elseif {$type eq "CORE_SPACER"} {
         dict incr classes fill
@@ -51,6 +53,61 @@ foreach inst [$block getInsts] {
     }
 }
 puts "check-instances: composition [join [lmap {key value} $classes { format {%s %d} $key $value }] {, }]"
+
+# SPARES
+# Every cluster keeps the planned cells on their masters, fixed in place, with
+# its inputs on its own tie and nothing on its outputs. The flop's scan and
+# clock pins are the chain's and the tree's.
+source [expr {[info exists ::env(ROOT)] ? $::env(ROOT) : [pwd]}]/flow/ascidian/settings.tcl
+set planned {}
+foreach {cell count} $spare_cluster {
+    for {set i 0} {$i < $count} {incr i} { lappend planned ${cell}_ASAP7_75t_$spare_flavour }
+}
+set spare_faults {}
+set clusters 0
+foreach tie [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_tie$} [$tie getName] -> cluster]} continue
+    incr clusters
+    set tie_net [[$tie findITerm L] getNet]
+    if {[[$tie getMaster] getName] ne $spare_tie || $tie_net eq "NULL" || [$tie_net getName] ne "spare_${cluster}_low"} {
+        lappend spare_faults "[$tie getName] is not a $spare_tie on spare_${cluster}_low"
+        continue
+    }
+    set position 0
+    foreach master $planned {
+        set inst [$block findInst spare_${cluster}_$position]
+        incr position
+        if {$inst eq "NULL"} {
+            lappend spare_faults "spare_${cluster}_[expr {$position - 1}] is missing"
+            continue
+        }
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ne $master} { lappend spare_faults "$name is [[$inst getMaster] getName], not $master" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend spare_faults "$name is [$inst getPlacementStatus]" }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$pin eq "QN" || $net eq "NULL"} continue
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { lappend spare_faults "$name/$pin drives [$net getName]" }
+            } elseif {$pin ni {CLK SE SI} && ($net eq "NULL" || [$net getName] ne "spare_${cluster}_low")} {
+                lappend spare_faults "$name/$pin is not on spare_${cluster}_low"
+            }
+        }
+    }
+}
+set spare_count [expr {$clusters * ([llength $planned] + 1)}]
+if {$clusters == 0} { lappend spare_faults "no spare cluster" }
+if {[dict get $classes spares] != $spare_count} {
+    lappend spare_faults "[dict get $classes spares] spare_* instances for $clusters clusters of [expr {[llength $planned] + 1}]"
+}
+puts "check-instances: $clusters spare clusters, [dict get $classes spares] spare cells, [llength $spare_faults] faults"
+if {[llength $spare_faults]} {
+    puts "check-instances: FAIL [llength $spare_faults] spare faults, such as [lrange $spare_faults 0 4]"
+    exit 1
+}
 
 set line [format "%d instances: %d standard cells without fill, decap or tap, %d fill and decap, %d taps, %d macros in %s" \
     [dict get $counts all] [dict get $counts cells] [dict get $counts fill] [dict get $counts taps] [dict get $counts macros] $checked_db]

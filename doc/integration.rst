@@ -149,11 +149,40 @@ power.
 Keep-out
 --------
 
-The keep-out covers x = 293.20 to 313.20 um and y = 157.12 to 177.12 um. The
-layout holds no cell and no metal there, pins and grid included. In the GDS of
-the closure run only two shapes reach into it: the die outline (235/0) and
-the keep-out's placement blockage, which the DEF reader streams onto 26/0, a
-layer outside the kit's map. The SoC's GDS merge must drop or map that layer.
+The keep-out covers x = 293.20 to 313.20 um and y = 157.12 to 177.12 um, the
+northeast corner of the die at the flow's ``keepout_size`` of 20 um. The
+layout holds no cell and no metal there, pins, grid and filler cells included.
+In the database the corner carries a placement blockage and an obstruction on
+each of M1 to M7. Neither reaches the GDS. The technology never streams
+routing obstructions, and the stream step turns placement blockages off,
+because the DEF reader drew them on 26/0, a layer outside the kit's map.
+
+``make check-gds-keepout`` holds the GDS to the keep-out. It takes the die
+from the outline on DIEAREA (235/0) and the size from the flow's settings, and
+it fails on any shape of any layer that overlaps the corner, the die outline
+aside. A shape that only abuts the corner passes.
+
+We ran it on the files of the release 1.1 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - ``check-gds-keepout``
+     - ``check-gds-layers``
+   * - release 1.1 GDS
+     - fail: one shape, the keep-out's placement blockage on 26/0
+     - fail: 26/0 with 2 shapes (the keep-out and the clock strip's soft
+       blockage)
+   * - release 1.1 DEF streamed again by the current stream step
+     - pass: no shape in the corner, none on its edge
+     - pass
+
+Apart from 26/0 the two files are the same. Each holds 124 cells and the
+same number of shapes on each of the other 38 layers (35,001,416 in all), and
+KLayout's ``LayoutDiff`` finds them equal once 26/0 is taken out of the
+release file. The GDS of Release 1.1 brings 26/0 into the SoC if it is merged
+as it stands, so the merge must drop that layer.
 
 The abstract obstructs M1 to M7 over the rest of the outline and has neither
 pin nor obstruction in the keep-out, so the SoC's router sees the corner free
@@ -350,12 +379,17 @@ What the views were checked against
 -----------------------------------
 
 ``make check-views`` runs the checks below on ``build/views`` and the final
-layout they were written from. ``make check-views-selftest`` shows the first
-two failing on copies with one fault each, and ``make check-selftest`` does the
-same for the other two. The results below are those of the release run's
-views. The LEF and timing faults listed with them failed their checks on
-copies of the views of Release 1.0 (``check-views-selftest``, 13 of 13 cases as expected);
-the self-tests of the GDS and grid checks were run on earlier builds.
+layout they were written from, except the keep-out check, which the own checks
+run on the final GDS (the views' GDS must be the same file).
+``make check-views-selftest`` shows the LEF and timing checks failing on
+copies with one fault each, and ``make check-selftest`` does the same for the
+GDS and grid checks. The results below are those of the release run's views,
+except the GDS rows, which were run on the files of the release 1.1 build. The
+LEF and timing faults listed with them failed their checks on copies of the
+views of Release 1.0 (``check-views-selftest``, 13 of 13 cases as expected).
+The GDS and grid faults failed on copies derived from the placed database of
+the release 1.1 build (``checks/selftest/run.sh``, 33 of 33 cases as
+expected).
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +415,19 @@ the self-tests of the GDS and grid checks were run on earlier builds.
        within 1.1 ps at 30 fF, against a tolerance of 5 ps; fails on a model
        with the ``det_data`` setup 20 ps short, on the late model read as the
        early one, on the FF model given as SS and on a truncated model
-   * - GDS (``check-gds-layers`` on ``build/views``)
-     - no shape on V7, M8, V8, M9, V9 or Pad, by the kit's layer map; the
-       copy equals the final GDS
-     - pass
+   * - GDS layers (``check-gds-layers`` on ``build/views``)
+     - no shape on V7, M8, V8, M9, V9 or Pad, and no layer outside the kit's
+       map (the LEF/DEF map of the platform's ``asap7.lyt`` and the layers of
+       its ``asap7.lyp``); the copy equals the final GDS
+     - fail on the release 1.1 GDS (26/0 with 2 shapes), pass on its DEF
+       streamed again (section Keep-out); fails on a shape on M8, a shape on
+       26/0 and a missing file
+   * - GDS keep-out (``check-gds-keepout`` on ``build/flow/final``)
+     - no shape on any layer in the keep-out, fill included, the die outline
+       aside
+     - fail on the release 1.1 GDS (the placement blockage on 26/0), pass on
+       its DEF streamed again; fails on an M3 box 1 um inside the northeast
+       corner, on settings without ``keepout_size`` and on a missing file
    * - grid (``check-grid-tracks``)
      - M6 and M7 track share of the grid in the final database
      - pass: M6 18.4% (limit 20%), M7 29.8% (limit 30%)
@@ -400,8 +443,6 @@ checks:
 - input slews other than the budget driver's (setup and hold are single
   figures), and output loads below 5 fF or above 80 fF;
 - ``shift`` mode and the typical corner, for which there is no model;
-- antenna data, which the abstract does not carry;
-- the keep-out in the GDS, which was inspected once on the closure run
-  (section Keep-out) and is not held by a check.
+- antenna data, which the abstract does not carry.
 
 Any figure through an SRAM rests on its typical-only model and is an estimate.

@@ -562,8 +562,8 @@ on the north, sorted store on the south), the two pairs of 84 um macros sit at
 the east end, staggered in x, and the 20 x 20 um monitor keep-out is the
 northeast corner. The lanes sit in the middle band above their sorted banks,
 with ingest and sorter to the west and expander, reduction and output to the
-east. The outline is derived from the frozen netlist in the section RTL freeze
-below.
+east. The outline was derived from the frozen netlist (section RTL freeze) and
+is a constant of the flow.
 
 The south row stands on the core's south edge. The north row stands 2.16 um
 below the core's north edge. Of the eight rows between, the four next to the
@@ -690,6 +690,84 @@ extracted layout. There a pin ahead of the window gets a BUFx4 in front of its
 driver, and a pin behind it gets a BUFx12 in place of its BUFx6f or, with a
 BUFx12 already, loses one of the trim buffers in front of it.
 
+Spare cells
+-----------
+
+The block keeps spare gates and flops in its base layers, so that a later
+functional fix can be made on metal alone. The spares are generic. They are
+chosen for the logic that a late fix usually needs, not for a known change.
+
+A cluster holds twelve cells, all LVT like most of the logic, in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, polarity of a patched enable
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating terms, small decoders
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-input mux, and-or terms
+   * - ``XNOR2x1``
+     - 1
+     - compare, parity, toggle
+   * - ``BUFx4``
+     - 1
+     - a long patched net
+   * - ``SDFHx1``
+     - 1
+     - a new register, with scan
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the cluster
+
+A cluster is 5.35 um long and takes 1.44 um^2. The core is cut into 13 x 7
+tiles of 23.76 x 24.69 um (the pitch is at most 25 um), and every tile with
+room for a cluster gets one at the legal place nearest its centre. On the
+frozen netlist 66 tiles take a cluster, which gives 792 spare cells (1.3% of the
+instances) and 95 um^2 (0.2% of the core). A tile gets no cluster inside a
+macro, within 2.16 um of one (its halo and pin channel), in the clock strip,
+in the keep-out, or within 8.64 um of the core edge, where the pin bands and
+their port buffers lie. Every core register lies within 25 um of a cluster
+(17.8 um on the frozen netlist), and the placement stage stops if one does not.
+
+- Placement. The clusters are added after global placement and the
+  placement repairs, legalized with the rest of the cells and then fixed, so
+  no later step moves them. Adding them before global placement would let the
+  placer spread them.
+- Connections. The inputs of the gates, and the D input of the flop, are tied
+  through the cluster's ``TIELOx1``, and the outputs are left open. The gates,
+  the tie cell and the tie net are set ``dont_touch``, which keeps them from
+  sizing, buffering and removal in the clock tree, repair and ECO steps.
+- Names. Cluster n has ``spare_n_tie`` on net ``spare_n_low``, and its cells
+  ``spare_n_0`` to ``spare_n_10`` in the order of the table, the flop last.
+- Spare flops and scan. Each spare flop is a scan flop already on a chain.
+  When the clusters are placed, its CLK takes the clock net of the nearest core
+  register, SE takes ``scan_en`` and SI the scan tie, like every flop before
+  stitching. The stitcher then puts it on the chain of its stripe, and the
+  tree builder hangs it on the leaf of that region, under that register's
+  clock gate. The flop is not ``dont_touch``, since both steps reconnect its
+  pins. A later change that uses a spare flop moves only its D and QN nets,
+  and its chain position, clock and scan enable stay as they are, so the block
+  stays full scan. A change that needs another unit's clock gate moves the
+  flop's CLK to a leaf net of that gate nearby, also on metal alone.
+- Function. The spares add no path from a port or register to a port or
+  register. The bench, coverage and mutants run on the RTL, which has no
+  spares. Gate simulation, ``equiv``, the four-state and the scan-flush checks
+  run on the final netlist, which has them.
+- The instance check counts the spares as a class of their own and fails when
+  a cluster has lost a cell, or when a spare has changed its master or has a
+  load on its output. The base for the next change is the routed database
+  of the release run (``build/flow/final/ascidian.odb``, with
+  ``build/flow/ascidian/11_eco.odb`` before the final steps), which
+  ``make signoff`` of the release commit rebuilds exactly at eight threads.
+
 RTL freeze
 ----------
 
@@ -703,6 +781,13 @@ follows from the frozen netlist at 46% utilization:
 - width 53,081 / 172.80 = 307.2 um, rounded up to the step: 308.88 um;
 - core 308.88 x 172.80 um (utilization 45.75%, aspect 1.787), and with a
   2.16 um margin on every side the die is 313.20 x 177.12 um (55,474 um2).
+
+After the freeze the die, the core, the macro places and the pin bands are
+constants of the flow. The floorplan stage takes the die as 313.20 x
+177.12 um and places the macros and pin bands from it, and it stops if the
+synthesized area no longer gives 46% utilization within one point either
+way. A resynthesis therefore cannot move the outline, the rows or the pins.
+The floorplan check holds the die size on the placed and routed databases.
 
 Verification
 ------------

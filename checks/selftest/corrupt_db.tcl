@@ -24,6 +24,7 @@ switch -- $fault {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] ne "CORE" || ![regexp {^(.*)_(L|R)$} [$master getName] -> base]} continue
+            if {[$inst isDoNotTouch]} continue
             if {[incr index] % 3} continue
             set twin [$db findMaster ${base}_SL]
             if {$twin eq "NULL"} continue
@@ -40,6 +41,18 @@ switch -- $fault {
                 break
             }
         }
+    }
+    spares {
+        # One spare resized, one driving a load, one input moved off its tie
+        # and one removed.
+        foreach name {spare_3_2 spare_5_0 spare_6_2 spare_7_4} { [$block findInst $name] setDoNotTouch 0 }
+        [$block findNet spare_6_low] setDoNotTouch 0
+        [$block findInst spare_3_2] swapMaster [$db findMaster NAND2x2_ASAP7_75t_L]
+        set probe [odb::dbNet_create $block spare_probe]
+        [[$block findInst spare_5_0] findITerm Y] connect $probe
+        [[$block findInst spare_6_2] findITerm A] connect $probe
+        odb::dbInst_destroy [$block findInst spare_7_4]
+        puts "corrupt: four spares changed"
     }
     default { error "corrupt: unknown fault $fault" }
 }

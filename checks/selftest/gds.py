@@ -17,34 +17,58 @@ def layer_entries():
     return re.findall(r"'([^']+)'", entries)
 
 
+def mapped_layer(name):
+    (layer,) = [entry.split(":")[1].strip() for entry in layer_entries() if entry.split(":")[0].strip() == name]
+    return db.LayerInfo.from_string(layer)
+
+
+# The reader takes the platform's LEF/DEF settings with the same changes as
+# the flow's stream step, so that the GDS holds only layers of the map.
 def stream(def_file, output):
-    options = db.LoadLayoutOptions()
+    technology = db.Technology()
+    technology.load(os.path.join(platform(), "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
     config = options.lefdef_config
-    layer_map = db.LayerMap.from_string("\n".join(layer_entries()))
-    config.layer_map = layer_map
     lef_dir = os.path.join(platform(), "lef")
     config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + \
         sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))) + \
         sorted(glob.glob(os.path.join(lef_dir, "fakeram_256x*.lef")))
     config.read_lef_with_def = False
+    config.produce_placement_blockages = False
+    config.produce_regions = False
 
     layout = db.Layout()
     layout.read(def_file, options)
     layout.write(output)
 
 
-def add_m8(source, output):
+# FAULTS
+# Each adds one 1 x 1 um box to the top cell of a good GDS.
+def add_box(source, output, layer, corner):
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
     box = top.bbox()
-    (m8,) = [entry.split(":")[1].strip() for entry in layer_entries() if entry.split(":")[0].strip() == "M8"]
-    top.shapes(layout.layer(db.LayerInfo.from_string(m8))).insert(db.Box(box.left, box.bottom, box.left + 1000, box.bottom + 1000))
+    step = round(1.0 / layout.dbu)
+    if corner == "southwest":
+        shape = db.Box(box.left, box.bottom, box.left + step, box.bottom + step)
+    else:
+        shape = db.Box(box.right - 2 * step, box.top - 2 * step, box.right - step, box.top - step)
+    top.shapes(layout.layer(layer)).insert(shape)
     layout.write(output)
 
 
 if __name__ == "__main__":
-    if sys.argv[1] == "stream":
-        stream(sys.argv[2], sys.argv[3])
+    command, source, output = sys.argv[1:4]
+    if command == "stream":
+        stream(source, output)
+    elif command == "add-m8":
+        add_box(source, output, mapped_layer("M8"), "southwest")
+    elif command == "add-keepout":
+        # M3 1 um in from the northeast corner of the die, inside any keep-out of 2 um or more
+        add_box(source, output, mapped_layer("M3"), "northeast")
+    elif command == "add-unmapped":
+        # 26/0 is where the DEF reader once drew the keep-out's placement blockage
+        add_box(source, output, db.LayerInfo(26, 0), "southwest")
     else:
-        add_m8(sys.argv[2], sys.argv[3])
+        sys.exit(f"gds.py: unknown command {command}")

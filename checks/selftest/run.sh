@@ -62,10 +62,12 @@ derive def "$work/placed.def" "$placed" -- \
     env CHECK_DB="$placed" CHECK_DEF="$work/placed.def" "${openroad[@]}" checks/selftest/write_def.tcl
 derive gds "$work/placed.gds" "$work/placed.def" checks/selftest/gds.py -- \
     "$python" checks/selftest/gds.py stream "$work/placed.def" "$work/placed.gds"
-derive gds_m8 "$work/m8.gds" "$work/placed.gds" checks/selftest/gds.py -- \
-    "$python" checks/selftest/gds.py add-m8 "$work/placed.gds" "$work/m8.gds"
+for fault in m8 keepout unmapped; do
+    derive "gds_$fault" "$work/$fault.gds" "$work/placed.gds" checks/selftest/gds.py -- \
+        "$python" checks/selftest/gds.py "add-$fault" "$work/placed.gds" "$work/$fault.gds"
+done
 
-for fault in wide_grid slvt macro_removed; do
+for fault in wide_grid slvt macro_removed spares; do
     derive "$fault" "$work/$fault.odb" "$placed" checks/selftest/corrupt_db.tcl -- \
         env GOOD_DB="$placed" BAD_DB="$work/$fault.odb" FAULT=$fault "${openroad[@]}" checks/selftest/corrupt_db.tcl
 done
@@ -119,7 +121,14 @@ expect scan FAIL "missing" checks/scan.sh "$work/none.v" "$work/scan_none"
 
 expect gds-layers PASS "M8 0" "$python" checks/gds_layers.py "$work/placed.gds"
 expect gds-layers FAIL "M8 1" "$python" checks/gds_layers.py "$work/m8.gds"
+expect gds-layers FAIL "26/0 with 1 shape" "$python" checks/gds_layers.py "$work/unmapped.gds"
 expect gds-layers FAIL "missing" "$python" checks/gds_layers.py "$work/none.gds"
+
+expect gds-keepout PASS "no shape in the keep-out" "$python" checks/gds_keepout.py "$work/placed.gds"
+expect gds-keepout FAIL "1 shape in the keep-out" "$python" checks/gds_keepout.py "$work/keepout.gds"
+grep -v keepout_size flow/ascidian/settings.tcl > "$work/no_keepout.tcl"
+expect gds-keepout FAIL "keepout_size 0 times" "$python" checks/gds_keepout.py "$work/placed.gds" "$work/no_keepout.tcl"
+expect gds-keepout FAIL "missing" "$python" checks/gds_keepout.py "$work/none.gds"
 
 expect grid-tracks PASS "M7" env CHECK_DB="$placed" "${openroad[@]}" checks/grid_tracks.tcl
 expect grid-tracks FAIL "over on M7" env CHECK_DB="$work/wide_grid.odb" "${openroad[@]}" checks/grid_tracks.tcl
@@ -131,6 +140,7 @@ expect slvt FAIL "missing" env CHECK_DB="$work/none.odb" "${openroad[@]}" checks
 
 expect instances PASS "21 macros" env CHECK_DB="$placed" "${openroad[@]}" checks/instances.tcl
 expect instances FAIL "not 21 macros" env CHECK_DB="$work/macro_removed.odb" "${openroad[@]}" checks/instances.tcl
+expect instances FAIL "spare faults" env CHECK_DB="$work/spares.odb" "${openroad[@]}" checks/instances.tcl
 expect instances FAIL "missing" env CHECK_DB="$work/none.odb" "${openroad[@]}" checks/instances.tcl
 
 expect clock-slew FAIL "no clock tree" python3 checks/clock_slew.py "$placed" --work "$work/slew_placed"

@@ -103,11 +103,8 @@ proc place_spare_clusters {} {
         set clock_net [[$inst findITerm CLK] getNet]
         if {[spare_clock_port $clock_net] ne "clk"} continue
         lassign [$inst getLocation] x y
-        lappend registers [list [spare_microns $x] [spare_microns $y] $clock_net]
+        lappend registers [list [spare_microns $x] [spare_microns $y] $clock_net [[$inst findITerm SE] getNet] [[$inst findITerm SI] getNet]]
     }
-    set scan_enable [$block findNet scan_en]
-    set scan_tie [$block findNet scan_si_low]
-    if {$scan_tie eq "NULL"} { error "spares: no scan_si_low net" }
 
     # Grid: the core is cut into tiles no wider or taller than the pitch, and
     # each tile takes its cluster at the legal place nearest its centre.
@@ -145,9 +142,9 @@ proc place_spare_clusters {} {
         }
     }
 
-    # Cells. The flop takes the clock net of the nearest core register, so that
-    # the tree builder hangs it on that region's leaf, and its SI the scan tie,
-    # so that the stitcher puts it on a chain like any other scan flop. The
+    # Cells. The flop takes the clock, scan enable and scan tie of the nearest
+    # core register, so that the tree builder hangs it on that region's leaf
+    # and the stitcher puts it on a chain like any other scan flop. The
     # flop stays free of dont_touch, which would stop both steps. The gates,
     # the tie and the tie net are kept from sizing, buffering and removal.
     set index 0
@@ -157,6 +154,14 @@ proc place_spare_clusters {} {
         set tie_net [odb::dbNet_create $block spare_${index}_low]
         [$tie findITerm L] connect $tie_net
         set cells [list $tie]
+        set nearest ""
+        foreach register $registers {
+            set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $register
+                set nearest_distance $distance
+            }
+        }
         set position 0
         foreach master $masters {
             set name spare_${index}_$position
@@ -166,19 +171,9 @@ proc place_spare_clusters {} {
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getIoType] ne "INPUT"} continue
                 switch [$mterm getName] {
-                    CLK {
-                        set nearest ""
-                        foreach register $registers {
-                            set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
-                            if {$nearest eq "" || $distance < $nearest_distance} {
-                                set nearest [lindex $register 2]
-                                set nearest_distance $distance
-                            }
-                        }
-                        $iterm connect $nearest
-                    }
-                    SE { $iterm connect $scan_enable }
-                    SI { $iterm connect $scan_tie }
+                    CLK { $iterm connect [lindex $nearest 2] }
+                    SE { $iterm connect [lindex $nearest 3] }
+                    SI { $iterm connect [lindex $nearest 4] }
                     default { $iterm connect $tie_net }
                 }
             }

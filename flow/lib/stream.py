@@ -13,6 +13,12 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()  # noqa: F821
 options.lefdef_config.read_lef_with_def = True
 
+# Placement blockages and regions are turned off. They are no mask data, and
+# the technology would draw them on layers that its map does not hold (the
+# keep-out's placement blockage came out on 26/0).
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top_cell = layout.cell(top)  # noqa: F821
