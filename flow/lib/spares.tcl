@@ -142,6 +142,10 @@ proc place_spare_clusters {} {
         }
     }
 
+    # global_connect skips dont_touch cells, so the supplies are joined here.
+    set power [$block findNet VDD]
+    set ground [$block findNet VSS]
+
     # Cells. The flop takes the clock, scan enable and scan tie of the nearest
     # core register, so that the tree builder hangs it on that region's leaf
     # and the stitcher puts it on a chain like any other scan flop. The
@@ -153,6 +157,8 @@ proc place_spare_clusters {} {
         set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
         set tie_net [odb::dbNet_create $block spare_${index}_low]
         [$tie findITerm L] connect $tie_net
+        [$tie findITerm VDD] connect $power
+        [$tie findITerm VSS] connect $ground
         set cells [list $tie]
         set nearest ""
         foreach register $registers {
@@ -168,7 +174,8 @@ proc place_spare_clusters {} {
             set inst [odb::dbInst_create $block $master $name]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getSigType] eq "POWER"} { $iterm connect $power; continue }
+                if {[$mterm getSigType] eq "GROUND"} { $iterm connect $ground; continue }
                 if {[$mterm getIoType] ne "INPUT"} continue
                 switch [$mterm getName] {
                     CLK { $iterm connect [lindex $nearest 2] }
