@@ -122,6 +122,7 @@ module expander #(
   logic [5:0]   read_pair;
   logic         held_live;
   logic [63:0]  eligible;             // positions of the evaluated pair at or above the pointer
+  logic [62:0]  eligible_lower;       // bits 62 to 0 of eligible
   logic         scan_read;
   logic         scan_upper;
   logic         arriving;
@@ -342,6 +343,9 @@ module expander #(
   assign scan_upper = {read_pair[4:0], 1'b1} <= last_word;
   assign held_load = arriving & (state == SEARCH) & ~scan_found;
 
+  // Every load sets bit 63 of the mask, which is therefore a constant and not a flop.
+  assign eligible = {1'b1, eligible_lower};
+
   always_ff @(posedge gated_clk) begin
     if (rst | start) begin
       held_valid <= 1'b0;
@@ -359,13 +363,13 @@ module expander #(
     if (search_begin) begin
       eval_pair <= begin_pointer[11:6];
       read_pair <= begin_pointer[11:6] + {5'd0, begin_match};
-      eligible <= ~64'd0 << begin_pointer[5:0];
+      eligible_lower <= ~63'd0 << begin_pointer[5:0];
     end else begin
       eval_pair <= next_eval;
       if (scan_read)
         read_pair <= read_pair + 6'd1;
       if (held_live)
-        eligible <= ~64'd0;
+        eligible_lower <= ~63'd0;
     end
   end
 

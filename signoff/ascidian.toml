@@ -33,10 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains are stitched after placement"
 
-[[retimed]]
-registers = ["u_expander.eligible[63]"]
-reason = "bit 63 of the scanner's eligible mask is only ever loaded with 1, so synthesis ties it high and keeps no flop for it"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
