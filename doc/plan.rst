@@ -653,6 +653,30 @@ its own small tree behind the ring's clock gate.
   with the 25 fF pin gave up to 89 ps whatever the driver's size. In the strip
   the wire is a few um long.
 
+Skew
+~~~~
+
+The tree is built for a spread of the register clock arrivals on ``clk`` of at
+most 160 ps at SS (13% of the period) and 115 ps at FF, and inside one gated
+subtree of at most 100 ps at SS for the two subtrees that span the die (the
+expander's and the reduction's) and 25 ps for every subtree under 125 um
+across. Paths inside a subtree are timed with its own skew, and setup and
+hold are repaired on the extracted layout, so the skew costs slack but no
+correctness. ``make clock-report`` gives the figures per clock and clock gate
+at SS and FF, with the SRAM branch apart.
+
+The spread follows placement. In the Release 1.1 run it was 147.8 ps at SS
+(sign-off's ``clock_skew_ns``), 90.8 ps inside the reduction's subtree, whose
+registers span 307 um, 88.4 ps inside the expander's, and 3 to 23 ps in the
+other subtrees. The expander's west registers sat behind two long branch
+wires, and the worst setup path ran from one of them (arriving at 536 ps) to
+a register near the gate (468 ps). The earliest register hung straight off a
+branch buffer of the reduction, one level above the others.
+
+We do not build for less. A tighter figure would need the gated subtrees
+balanced again on the extracted layout, as the SRAM branch is trimmed, and
+every register at the same depth. Neither has been tried.
+
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 
@@ -782,6 +806,16 @@ follows from the frozen netlist at 46% utilization:
 - core 308.88 x 172.80 um (utilization 45.75%, aspect 1.787), and with a
   2.16 um margin on every side the die is 313.20 x 177.12 um (55,474 um2).
 
+One register changed after the freeze, in Release 1.2. Every load of the
+expander's ``eligible`` mask sets bit 63, so synthesis tied that bit high and
+kept no flop for it. ``signoff`` could then match neither that bit nor the
+216 expander registers behind it against the RTL, and those registers, the
+cluster count and the overflow flag among them, were compared only over
+random cycles in which the count never passed 3. The RTL now keeps bits 62 to
+0 in ``eligible_lower`` and bit 63 as the constant 1. The resynthesized netlist
+has 53,872 cells (6,898.3 um^2, 362 more, as ABC maps the changed logic
+differently), which gives 45.82% utilization in the frozen outline.
+
 After the freeze the die, the core, the macro places and the pin bands are
 constants of the flow. The floorplan stage takes the die as 313.20 x
 177.12 um and places the macros and pin bands from it, and it stops if the
@@ -837,7 +871,11 @@ Every record is compared bit for bit with the model. An assertion in the
 expander checks in every run that a pop's label write-back comes at most 12
 cycles after its select. ``signoff`` also runs these benches on the
 synthesized and final netlists from random starts, and draws mutants from the
-RTL.
+RTL. Its ``rtl`` check compares the final netlist with the RTL register by
+register. The next states that its proof engine gives up on are compared over
+random runs instead. These are the Booth squares and parallel-prefix sums of
+the reduction and output units (133 of 6,196 register next states on the
+Release 1.2 netlist), and the record says so.
 
 Two additions to the bench catch mutants that survived the earlier sign-off
 runs:

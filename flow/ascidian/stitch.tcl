@@ -239,12 +239,14 @@ puts "stitch: [dict size $reset_level] scan flops are set by the resets"
 # CHAIN TAILS
 # Each chain ends on the flop nearest its south end that the reset sets, so
 # that scan_out is known in functional mode from the end of reset. The chains
-# keep their flops, and with them their lengths.
+# keep their flops, and with them their lengths. A spare flop is never a tail,
+# since a later change that uses it gives it a D that the reset may not set.
 dict for {chain flops} $chains {
     lassign [centre [lindex $flops end]] end_x end_y
     set tail ""
     foreach flop $flops {
         if {![dict exists $reset_level $flop] || $flop in $synchroniser_flops} continue
+        if {[string match spare_* [$flop getName]]} continue
         lassign [centre $flop] x y
         set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
         if {$tail eq "" || $distance < $tail_distance} {
