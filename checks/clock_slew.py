@@ -8,6 +8,7 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF", "TT")
 JUDGED = ("SS", "FF")
 TYPICAL_BAR_PS = 60.0   # clock-pin slew at TT, on register and macro clock pins alike
+TREE_BAR_PS = 100.0     # inputs of the tree's own buffers, inverters and gates, every corner and mode
 UNBUILT_FANOUT = 100    # clock pins on one net above which no tree has been built
 
 
@@ -18,7 +19,7 @@ def run(args, work, mode, corner):
     spef = getattr(args, f"spef_{corner.lower()}") or args.spef_ss or args.spef_ff or args.spef_tt or ""
     env = dict(os.environ, CHECK_DB=args.database, CHECK_MODE=mode, CHECK_CORNER=corner,
                CHECK_SDC=args.sdc_dir + f"/{mode}.sdc", CHECK_RESULT=result, CHECK_SPEF=spef,
-               CHECK_SINK_BAR=str(args.typical_bar_ps))
+               CHECK_SINK_BAR=str(args.typical_bar_ps), CHECK_TREE_BAR=str(args.tree_bar_ps))
     if os.path.exists(result):
         os.remove(result)
     with open(log, "w") as handle:
@@ -43,6 +44,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--typical-bar-ps", type=float, default=TYPICAL_BAR_PS)
+    parser.add_argument("--tree-bar-ps", type=float, default=TREE_BAR_PS)
     args = parser.parse_args()
 
     if not os.path.isfile(args.database):
@@ -70,18 +72,27 @@ def main():
     rows = [row for _, _, session_rows, _ in results for row in session_rows]
     worst = {}
     worst_sink = {}
+    worst_cell = {}
     limited = False
     problems = []
     for row in rows:
-        if len(row) != 14:
+        if len(row) != 18:
             print(f"check-clock-slew: FAIL unreadable result line: {chr(9).join(row)}")
             return 1
-        mode, corner, clock, pins, slew, pin, sink_slew, limit, over, unknown, widest, sink_pin, sinks_over, parasitics = row
+        mode, corner, clock, pins, slew, pin, sink_slew, limit, over, unknown, widest, sink_pin, sinks_over, parasitics, \
+            cell_pins, cell_slew, cell_pin, cells_over = row
         slew, sink_slew, over, unknown, widest = float(slew), float(sink_slew), int(over), int(unknown), int(widest)
-        sinks_over = int(sinks_over)
+        sinks_over, cell_pins, cell_slew, cells_over = int(sinks_over), int(cell_pins), float(cell_slew), int(cells_over)
         print(f"clock slew: {mode} {corner} {clock}: {pins} pins, worst {slew:.1f} ps at {pin}, {sink_slew:.1f} ps at sinks"
               + (f" ({sink_pin})" if sink_pin else "")
               + (f", limit {float(limit):.1f} ps, {over} over" if limit else "") + f", parasitics {parasitics}")
+        print(f"clock slew: {mode} {corner} {clock}: {cell_pins} tree cell inputs, worst {cell_slew:.1f} ps"
+              + (f" at {cell_pin}" if cell_pin else "") + f", {cells_over} over the {args.tree_bar_ps:.0f} ps bar")
+        if not cell_pins or not cell_pin:
+            problems.append(f"no slew read at the tree cells of {clock} in {mode} {corner}")
+        if cells_over:
+            problems.append(f"{cells_over} tree cell inputs of {clock} over the {args.tree_bar_ps:.0f} ps bar "
+                            f"in {mode} {corner} (worst {cell_slew:.1f} ps at {cell_pin})")
         if corner == "TT" and sinks_over:
             problems.append(f"{sinks_over} register and macro clock pins of {clock} over the {args.typical_bar_ps:.0f} ps bar "
                             f"at TT in {mode} (worst {sink_slew:.1f} ps at {sink_pin})")
@@ -96,14 +107,17 @@ def main():
                                 f"in {mode} {corner} (worst {slew:.1f} ps at {pin})")
         worst[corner] = max(worst.get(corner, 0.0), slew)
         worst_sink[corner] = max(worst_sink.get(corner, 0.0), sink_slew)
+        worst_cell[corner] = max(worst_cell.get(corner, 0.0), cell_slew)
 
     figures = ", ".join(f"{corner} {worst[corner]:.1f} ps" for corner in CORNERS if corner in worst)
     typical = worst_sink.get("TT", 0.0)
     bar = f"{typical:.1f} ps at register and macro clock pins at TT, within the {args.typical_bar_ps:.0f} ps bar"
+    cells = ", ".join(f"{corner} {worst_cell[corner]:.1f}" for corner in CORNERS if corner in worst_cell)
+    bar += f", tree cell inputs {cells} ps, within the {args.tree_bar_ps:.0f} ps bar"
     problems = list(dict.fromkeys(problems))
     if problems:
         print(f"check-clock-slew: FAIL {problems[0]}" + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
-        for problem in problems[1:4]:
+        for problem in problems[1:]:
             print(f"  {problem}")
         return 1
     if limited:

@@ -80,6 +80,7 @@ if {$spef ne ""} {
 proc tree_pins {source} {
     set pins [list $source]
     set sink_pins {}
+    set cell_pins {}
     set pending {}
     set port [[ord::get_db_block] findBTerm [get_full_name $source]]
     if {$port ne "NULL" && [$port getNet] ne "NULL"} {
@@ -106,6 +107,7 @@ proc tree_pins {source} {
             }
             if {[string match ICG* $master] && [get_property $pin name] ne "CLK"} continue
             if {[string match ICG* $master]} { incr sinks }
+            lappend cell_pins $pin
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                 lappend pins $output
                 # The tree builder's dummy loads leave their outputs open.
@@ -115,17 +117,18 @@ proc tree_pins {source} {
         }
         set widest [expr {max($widest, $sinks)}]
     }
-    return [list $pins $sink_pins $widest]
+    return [list $pins $sink_pins $cell_pins $widest]
 }
 
 # SLEWS
 set channel [open $::env(CHECK_RESULT) w]
+set tree_channel [open [file rootname $::env(CHECK_RESULT)]_tree.tsv w]
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set limit [expr {[dict exists $limits $clock_name] ? [lindex [dict get $limits $clock_name] 0] : ""}]
     set edge [expr {[dict exists $limits $clock_name] ? [lindex [dict get $limits $clock_name] 1] : "slew_max"}]
     foreach source [get_property $clock sources] {
-        lassign [tree_pins $source] pins sink_pins widest
+        lassign [tree_pins $source] pins sink_pins cell_pins widest
         set worst_sink 0.0
         set worst_sink_pin ""
         set sinks_over 0
@@ -138,6 +141,21 @@ foreach clock [all_clocks] {
             }
             if {$slew > $::env(CHECK_SINK_BAR)} { incr sinks_over }
         }
+        # Inputs of the tree's own buffers, inverters and gates
+        set worst_cell 0.0
+        set worst_cell_pin ""
+        set cells_over 0
+        foreach pin $cell_pins {
+            set slew [get_property $pin $edge]
+            if {$slew eq ""} continue
+            puts $tree_channel [join [list $clock_name [get_full_name $pin] [format %.1f $slew]] "\t"]
+            if {$slew > $worst_cell} {
+                set worst_cell $slew
+                set worst_cell_pin [get_full_name $pin]
+            }
+            if {$slew > $::env(CHECK_TREE_BAR)} { incr cells_over }
+        }
+
         set worst 0.0
         set worst_pin ""
         set over 0
@@ -155,7 +173,8 @@ foreach clock [all_clocks] {
             if {$limit ne "" && $slew > $limit} { incr over }
         }
         puts $channel [join [list $mode $corner $clock_name [llength $pins] $worst $worst_pin $worst_sink $limit $over $unknown $widest \
-            $worst_sink_pin $sinks_over $parasitics] "\t"]
+            $worst_sink_pin $sinks_over $parasitics [llength $cell_pins] $worst_cell $worst_cell_pin $cells_over] "\t"]
     }
 }
+close $tree_channel
 close $channel

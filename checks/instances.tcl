@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
         dict incr classes fill
     } elseif {[string match CORE_WELLTAP $type] || [string match ENDCAP* $type]} {
         dict incr classes taps
-    } elseif {[regexp {^(clkbuf_|clkload|delaybuf_|gate_delay_|sram_clock_)} $name]} {
+    } elseif {[regexp {^(clkbuf_|clkload|delaybuf_|gate_delay_|sram_clock_|clock_far_)} $name]} {
         dict incr classes clock_tree
     } elseif {[regexp {^hold[0-9]} $name]} {
         dict incr classes hold_buffers

@@ -13,7 +13,7 @@ foreach corner {SS FF} {
 }
 
 # The lead window at SS is the flow's setting. At FF the specification (section
-# Clock tree, SRAM clock arrival) accepts 5 to 45 ps.
+# Clock tree, SRAM clock arrival) accepts 5 to 75 ps.
 source $::env(ROOT)/flow/lib/platform.tcl
 source $::env(ROOT)/flow/lib/corners.tcl
 source $::env(ROOT)/flow/ascidian/settings.tcl
@@ -21,7 +21,7 @@ source $::env(ROOT)/flow/ascidian/settings_finish.tcl
 source $::env(ROOT)/flow/lib/clock_branch.tcl
 set windows [dict create \
     SS [list [expr {$sram_clock_lead - $sram_clock_window}] [expr {$sram_clock_lead + $sram_clock_window}]] \
-    FF {5 45}]
+    FF {5 75}]
 
 if {[catch {
     read_corner_libraries

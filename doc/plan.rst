@@ -639,14 +639,30 @@ its own small tree behind the ring's clock gate.
   and the derates of both branches, which a short SI wire can't cover at FF.
   The chains keep their flops, their tails and the order of each
   synchroniser's two stages.
-- SRAM branch. A tap on the net that feeds the tree's root, a delay line of
-  BUFx4, a BUFx12 root, one BUFx12 for each macro row and one for each half
-  row, and one BUFx6f for each SRAM clock pin (25 fF), placed next to its pin:
-  at the mouth of the pin channel in the south row, and in the clock strip
-  above the north row. In the north a second BUFx6f at the channel mouth
-  drives the 45 um (87 um for the label pair) riser up to the strip, so that
-  each riser is a net of its own. The delay line and trim buffers in front of
-  single drivers bring every SRAM pin into the window below.
+- SRAM branch. A BUFx4 delay buffer on the net that feeds the tree's root,
+  BUFx12 repeaters at most 56 um apart from there to the branch root, which
+  stands between the two row drivers, one BUFx12 arm for each macro row, one
+  BUFx12 for each row and half row, and one BUFx6f for each SRAM clock pin
+  (25 fF), placed next to its pin: at the mouth of the pin channel in the
+  south row, and in the clock strip above the north row. In the north a second
+  BUFx6f at the channel mouth drives the 45 um riser up to the strip, so that
+  each riser is a net of its own. The label pair's channel mouth lies 42 um
+  below the rest of the row, so its risers have a BUFx12 of their own, fed
+  from the root. Delay and trim buffers in front of the root and of single
+  drivers bring every SRAM pin into the window below.
+- Slew inside the tree. Every input of the tree's own cells (buffers,
+  inverters and clock gates, that is every tree pin that is not a register or
+  macro clock pin) must see at most 100 ps at SS, TT and FF in both modes. A
+  slow edge inside the tree makes a branch's delay depend on the corner and
+  the derate far more than the rest of the tree does. In Release 1.1 nine such
+  pins read 101 to 163 ps at SS. The branch root stood at the clock tap with
+  one 164 um net to both rows, and a few tree drivers reached loads 70 to
+  100 um away. After the tree, and again for the SRAM branch, any tree net with
+  a buffer or gate input over 70 um from its driver, or an estimated slew
+  within 20 ps of the bar, has its far loads moved to a new buffer placed
+  toward them, or its driver moved toward them where every load is far.
+  Registers are never moved. ``check-clock-slew`` reads every tree pin of the
+  final layout and fails above the bar.
 - Clock-pin slew. Every register and macro clock pin must see at most 60 ps
   at TT. A driver at the channel mouth of the north row reached its pin over
   about 43 um of wire (1.38 kohm and 7.8 fF in the release run's SPEF), which
@@ -700,10 +716,15 @@ the clock to ``rd_out``, so 55 ps, 55 ps and 196 to 240 ps with the derate.
   lead only helps there.
 
 In the tree the delays at FF are about 0.6 of those at SS, and in the branch's
-wires less, so the lead at FF is about half the lead at SS. We therefore set
+wires less, so the lead at FF is lower than the lead at SS. We therefore set
 L = 60 ps at SS with a window of plus or minus 15 ps, and accept a lead of 5 to
-45 ps at FF, which leaves only a few SRAM data pins that still need a hold
-buffer.
+75 ps at FF. The lower bound keeps the hold of the SRAM inputs at FF covered
+by the lead. A larger lead at FF costs only the hold of the read paths, which
+keep 196 - 10 - 75 = 111 ps at the top of the window, so the upper bound is
+simply that of the SS window. In Release 1.1 the FF lead was 17 to 38 ps. The
+branch of Release 1.2 has no long wire left (section Clock tree, slew inside
+the tree), and wire delay does not shrink from SS to FF as cell delay does, so
+its FF lead is about 15 ps higher.
 
 The registers' mean arrival rises by about 22 ps at SS from the tree
 builder's estimate to global routing, while the SRAM branch's short, straight

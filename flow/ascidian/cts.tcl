@@ -41,6 +41,10 @@ read_mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# FAR LOADS
+set clock_roots [lmap port {clk clk_ring} { [$block findBTerm $port] getNet }]
+split_far_loads $clock_roots $clock_tree_slew_bar $clock_slew_margin $clock_load_reach
+
 # GATED SUBTREES
 # The tree builder balances the clock gates' subtrees only coarsely. A subtree
 # whose registers arrive early gets delay buffers at its gate's clock input, so
@@ -56,6 +60,7 @@ reorder_scan_chains [expr {$core_chains + 1}] $::env(STAGE_DIR)/scan_chains.txt
 # lead rather than by delay buffers on every data pin.
 build_sram_branch $sram_clock_pins
 report_sram_arrivals "cts: SRAM branch"
+report_tree_slew "cts: SRAM branch" $clock_roots $clock_tree_slew_bar
 report_slack "cts: after the tree"
 report_clock_skew -setup
 report_clock_skew -hold
@@ -74,6 +79,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_slack "cts: after repair"
 report_sram_arrivals "cts: after repair"
+report_tree_slew "cts: after repair" $clock_roots $clock_tree_slew_bar
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout
 report_buffer_counts "cts: after repair"

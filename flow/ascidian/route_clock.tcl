@@ -32,5 +32,7 @@ detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_sram_arrivals "global route: after SRAM trim"
+report_tree_slew "global route: after SRAM trim" [lmap port {clk clk_ring} { [[ord::get_db_block] findBTerm $port] getNet }] \
+    $clock_tree_slew_bar
 
 save_stage 9_clock_trim

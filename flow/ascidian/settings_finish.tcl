@@ -12,6 +12,9 @@ set clock_cluster_diameter 30    ;# um
 set clock_wire_layer M5          ;# the platform's clock RC is 51 ohm/um, M5 has 19
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set gate_balance_step 28         ;# ps at SS, one delay buffer at a gate's input
+set clock_tree_slew_bar 100      ;# ps, inputs of the tree's own cells at every corner
+set clock_slew_margin 20         ;# ps under the bar on the tree builder's estimate
+set clock_load_reach 70          ;# um from a tree driver to its farthest buffer or gate
 
 # SRAM CLOCK BRANCH
 set clock_trunk_buffer BUFx12_ASAP7_75t_L

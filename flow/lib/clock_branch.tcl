@@ -196,6 +196,188 @@ proc split_leaves_at_macros {} {
     puts "$::stage_label: $split leaves split at a macro"
 }
 
+# FAR LOADS
+# The tree builder can leave a driver among some of its loads and run a long
+# wire to the rest, whose inputs then see a slow edge on the routed layout. A
+# tree net is taken up when its estimated slew is within the margin of the tree
+# bar, or when a buffer or gate input lies beyond the reach, because the
+# placement estimate reads long clock wires optimistic. The loads nearer to the
+# farthest one than to the driver get a buffer of their own, placed towards
+# them at most 0.8 of the reach away and snapped to a row. Registers are never
+# moved, and only the inputs of tree cells change nets. Rounds repeat until no
+# net is taken up, so a long wire gets a chain of repeaters.
+proc is_tree_cell {inst} {
+    return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_tree_cell $inst]} continue
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc clock_tree_nets {roots} {
+    set pending $roots
+    set nets {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [tree_loads $net] {
+            set inst [$iterm getInst]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc nearest_row_point {x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set row_y [$box yMin]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set point [list $row_x $row_y]
+        }
+    }
+    return $point
+}
+
+proc pin_slew {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return 0.0 }
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+proc split_far_loads {roots bar margin reach} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$bar - $margin}]
+    set reach_dbu [expr {$reach * $dbu}]
+    global far_count
+    set total 0
+    for {set round 0} {$round < 4} {incr round} {
+        refresh_timing
+        set split 0
+        set nets [clock_tree_nets $roots]
+        set checked {}
+        foreach net $nets { dict set checked [$net getName] 1 }
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set loads [tree_loads $net]
+            if {![llength $loads]} continue
+            lassign [pin_location $driver] driver_x driver_y
+            set worst 0.0
+            set farthest ""
+            set far_distance 0
+            foreach iterm $loads {
+                set worst [expr {max($worst, [pin_slew $iterm])}]
+                lassign [pin_location $iterm] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$distance > $far_distance} {
+                    set far_distance $distance
+                    set farthest $iterm
+                }
+            }
+            if {$worst <= $limit && $far_distance <= $reach_dbu} continue
+
+            lassign [pin_location $farthest] seed_x seed_y
+            set far {}
+            foreach iterm $loads {
+                lassign [pin_location $iterm] x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) < abs($x - $driver_x) + abs($y - $driver_y)} { lappend far $iterm }
+            }
+            lassign [centroid [lmap iterm $far { pin_location $iterm }]] far_x far_y
+            set distance [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+            if {$distance < 2 * $dbu} continue
+
+            # Where every load is far and the driver is a buffer, the driver
+            # itself moves halfway towards them, which adds no level to the
+            # tree, unless that takes it out of reach of its own driver.
+            set driver_inst [$driver getInst]
+            set feed [[$driver_inst findITerm A] getNet]
+            set inputs [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+            set movable [expr {[llength $far] == $inputs && [is_buffer $driver_inst]
+                && [dict exists $checked [$feed getName]] && [$feed getFirstOutput] ne "NULL"}]
+            if {$movable} {
+                lassign [nearest_row_point [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]] x y
+                lassign [pin_location [$feed getFirstOutput]] feed_x feed_y
+                set movable [expr {abs($x - $feed_x) + abs($y - $feed_y) <= $reach_dbu}]
+            }
+            set step [expr {$movable ? $distance / 2 : min($distance, 0.8 * $reach_dbu)}]
+            lassign [nearest_row_point [expr {$driver_x + ($far_x - $driver_x) * $step / $distance}] \
+                [expr {$driver_y + ($far_y - $driver_y) * $step / $distance}]] x y
+            set remaining [expr {abs($far_x - $x) + abs($far_y - $y)}]
+            if {$remaining > $distance - $step / 2} {
+                puts [format "%s: %s, farthest load %.1f um, no row nearer to its loads" $::stage_label [$net getName] [expr {$far_distance / $dbu}]]
+                continue
+            }
+            if {$movable} {
+                $driver_inst setLocation [expr {round($x)}] [expr {round($y)}]
+                puts [format "%s: %s moved towards its %d loads, worst slew %.1f ps, farthest %.1f um, now at (%.1f, %.1f)" \
+                    $::stage_label [$driver_inst getName] [llength $loads] $worst [expr {$far_distance / $dbu}] \
+                    [expr {$x / $dbu}] [expr {$y / $dbu}]]
+                incr split
+                continue
+            }
+
+            set master $::clock_root_buffer
+            if {[is_buffer $driver_inst]} { set master [[$driver_inst getMaster] getName] }
+            incr far_count
+            while {[$block findInst clock_far_$far_count] ne "NULL"} { incr far_count }
+            set far_net [add_clock_net clock_far_net_$far_count]
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            add_clock_buffer clock_far_$far_count $master $net $far_net $x $y
+            puts [format "%s: %d of %d loads of %s moved to %s, worst slew %.1f ps, farthest %.1f um, buffer at (%.1f, %.1f)" \
+                $::stage_label [llength $far] [llength $loads] [$net getName] clock_far_net_$far_count $worst \
+                [expr {$far_distance / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            incr split
+        }
+        incr total $split
+        if {!$split} break
+        detailed_placement -max_displacement $::legalize_displacement
+    }
+    puts "$::stage_label: $total far load groups split off or drivers moved"
+}
+set far_count 0
+
+proc report_tree_slew {label roots bar} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    foreach net [clock_tree_nets $roots] {
+        foreach iterm [tree_loads $net] {
+            set slew [pin_slew $iterm]
+            incr count
+            if {$slew > $bar} { incr over }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    puts [format "%s: %d tree cell inputs, worst slew %.1f ps at %s, %d over %.0f ps" $label $count $worst $worst_pin $over $bar]
+}
+
 # GATED SUBTREES
 # Each core clock gate's registers are compared with the latest subtree, and an
 # early subtree is delayed at its gate's clock input by whole buffers.
@@ -241,8 +423,8 @@ proc balance_gated_subtrees {clock step} {
 }
 
 # SRAM CLOCK BRANCH
-# Tap, delay line, branch root, one driver a row, one a half row, and one for
-# each SRAM in its pin channel.
+# Tap, delay line, repeaters, branch root with one arm a row, one driver a row,
+# one a half row, and one for each SRAM in its pin channel.
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
@@ -312,19 +494,29 @@ proc build_sram_branch {pins} {
     }
 
     # Drivers, from the channels up.
-    set tap [clock_tap_net clk]
-    lassign [net_driver_location $tap] tap_x tap_y
     set root_net [add_clock_net sram_clock_root_net]
-    set delay_net [add_clock_net sram_clock_delay_net]
-    add_clock_buffer sram_clock_delay_0 $::clock_delay_buffer $tap $delay_net $tap_x $tap_y
-    add_clock_buffer sram_clock_root $::clock_trunk_buffer $delay_net $root_net $tap_x $tap_y
     set row_points {}
     set channel_drivers {}
     dict for {row groups} $sram_channels {
         set row_net [add_clock_net sram_clock_${row}_net]
+
+        # A channel whose macros stand well below the rest of the north row
+        # (the label pair) has its mouth far from the row's trunk, so its
+        # risers get a driver of their own, fed from the branch root.
+        set low {}
+        if {$row eq "north"} {
+            set mouths [lmap group $groups { tcl::mathfunc::min {*}[lmap entry $group { [[[lindex $entry 2] getInst] getBBox] yMin }] }]
+            set median [lindex [lsort -integer $mouths] [expr {[llength $mouths] / 2}]]
+            set high {}
+            foreach group $groups mouth $mouths {
+                if {$mouth < $median - 10 * $dbu} { lappend low $group } else { lappend high $group }
+            }
+            set groups $high
+        }
         set half [expr {([llength $groups] + 1) / 2}]
         set trunk_points {}
-        foreach side {west east} members [list [lrange $groups 0 $half-1] [lrange $groups $half end]] {
+        foreach side {west east low} members [list [lrange $groups 0 $half-1] [lrange $groups $half end] $low] {
+            if {![llength $members]} continue
             set trunk_net [add_clock_net sram_clock_${row}_${side}_net]
             set channel_points {}
             # Each SRAM clock pin, 25 fF, gets its own driver next to it. The
@@ -354,15 +546,45 @@ proc build_sram_branch {pins} {
                 }
             }
             lassign [centroid $channel_points] x y
+            if {$side eq "low"} {
+                lassign [nearest_row_point $x $y] x y
+                add_clock_buffer sram_clock_${row}_${side} $::clock_trunk_buffer $root_net $trunk_net $x $y
+                continue
+            }
             set y [expr {$row eq "north" ? [$core yMax] - round((45 + $::clock_strip) * $dbu) : [$core yMin] + 46 * $dbu}]
             add_clock_buffer sram_clock_${row}_${side} $::clock_trunk_buffer $row_net $trunk_net $x $y
             lappend trunk_points [list $x $y]
         }
         lassign [centroid $trunk_points] x y
-        add_clock_buffer sram_clock_${row} $::clock_trunk_buffer $root_net $row_net $x $y
+        set arm_net [add_clock_net sram_clock_${row}_arm_net]
+        add_clock_buffer sram_clock_${row} $::clock_trunk_buffer $arm_net $row_net $x $y
+        dict set row_points $row [list $x $y $arm_net]
     }
 
+    # Root and one arm driver a row, between the two row drivers, so that
+    # neither row hangs on the far end of the other's wire. The delay line
+    # stays at the clock tap, and repeaters carry it to the root.
+    lassign [nearest_row_point {*}[centroid [lmap {row point} $row_points { lrange $point 0 1 }]]] root_x root_y
+    dict for {row point} $row_points {
+        add_clock_buffer sram_clock_${row}_arm $::clock_trunk_buffer $root_net [lindex $point 2] $root_x $root_y
+    }
+    set tap [clock_tap_net clk]
+    lassign [net_driver_location $tap] tap_x tap_y
+    set feed_net [add_clock_net sram_clock_delay_net]
+    add_clock_buffer sram_clock_delay_0 $::clock_delay_buffer $tap $feed_net $tap_x $tap_y
+    set length [expr {abs($root_x - $tap_x) + abs($root_y - $tap_y)}]
+    set repeaters [expr {int(ceil($length / (0.8 * $::clock_load_reach * $dbu))) - 1}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        lassign [nearest_row_point [expr {$tap_x + ($root_x - $tap_x) * $share}] [expr {$tap_y + ($root_y - $tap_y) * $share}]] x y
+        set next_net [add_clock_net sram_clock_feed_${index}_net]
+        add_clock_buffer sram_clock_feed_$index $::clock_trunk_buffer $feed_net $next_net $x $y
+        set feed_net $next_net
+    }
+    add_clock_buffer sram_clock_root $::clock_trunk_buffer $feed_net $root_net $root_x $root_y
+
     detailed_placement -max_displacement $::legalize_displacement
+    split_far_loads [list $root_net] $::clock_tree_slew_bar $::clock_slew_margin $::clock_load_reach
     trim_sram_branch
 }
 
@@ -469,7 +691,7 @@ proc report_buffer_counts {label} {
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[regexp {^(hold|place|wire|rebuffer|split|clkbuf|clkload|delaybuf|gate_delay|sram_clock|input|output)} $name -> kind]} {
+        if {[regexp {^(hold|place|wire|rebuffer|split|clkbuf|clkload|delaybuf|gate_delay|sram_clock|clock_far|input|output)} $name -> kind]} {
             dict incr counts $kind
         }
     }

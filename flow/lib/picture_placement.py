@@ -28,7 +28,7 @@ GROUPS = [
     ("port", "port buffers", 0x7f7f7f),
     ("spare", "spare cells", 0xff00ff),
 ]
-CLOCK = re.compile(r"(clkbuf|clkload|delaybuf|gate_delay|sram_clock|split)")
+CLOCK = re.compile(r"(clkbuf|clkload|delaybuf|gate_delay|sram_clock|clock_far|split)")
 REPAIR = re.compile(r"(place|wire|load_slew|rebuffer)\d")
 PORT = re.compile(r"(input\d|output\d|scan_\w+_buffer)")
 PHYSICAL = re.compile(r"(FILLER|TAP|PHY_EDGE)")
