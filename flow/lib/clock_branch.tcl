@@ -322,8 +322,11 @@ proc split_far_loads {roots bar margin reach} {
             set step [expr {$movable ? $distance / 2 : min($distance, 0.8 * $reach_dbu)}]
             lassign [nearest_row_point [expr {$driver_x + ($far_x - $driver_x) * $step / $distance}] \
                 [expr {$driver_y + ($far_y - $driver_y) * $step / $distance}]] x y
+            # A row snap can land the new cell next to a single far load,
+            # across a macro, where it would only add a stage.
             set remaining [expr {abs($far_x - $x) + abs($far_y - $y)}]
-            if {$remaining > $distance - $step / 2} {
+            set beside [expr {[llength $far] == 1 && $remaining < 10 * $dbu}]
+            if {$remaining > $distance - $step / 2 || $beside} {
                 puts [format "%s: %s, farthest load %.1f um, no row nearer to its loads" $::stage_label [$net getName] [expr {$far_distance / $dbu}]]
                 continue
             }
