@@ -215,5 +215,6 @@ ci-model:
 -include checks/checks.mk
 -include checks/views.mk
 -include checks/clock_report.mk
+include eco/eco.mk
 include formal/formal.mk
 include flow/pictures.mk
