@@ -205,12 +205,16 @@ foreach row {south north} {
         puts "pdn: $row margin $net_name M6 joins [llength $m5_straps] M5 and [llength $m7_straps] M7 straps"
     }
 
-    # Below the south row the M5 strap ends leave gaps narrower than a
-    # signal's wide-metal spacing needs, and the router, taking a wire east
-    # under the row, left shorts to them there. M5 in that margin is blocked.
+    # Below the south row the M5 strap ends and the M6 pair leave gaps
+    # narrower than a signal's wide-metal spacing needs. The router, taking
+    # read data east under the row, left shorts there, with only M5 blocked
+    # too. No pin lies in that margin, so every signal layer below M7 is
+    # blocked there.
     if {$row eq "south"} {
-        odb::dbObstruction_create $block $m5 $row_lx [$die yMin] $row_ux [$core_box yMin]
-        puts [format "pdn: south margin M5 blocked from x %.3f to %.3f" [expr {$row_lx / double($dbu)}] [expr {$row_ux / double($dbu)}]]
+        foreach layer_name {M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [$tech findLayer $layer_name] $row_lx [$die yMin] $row_ux [$core_box yMin]
+        }
+        puts [format "pdn: south margin blocked on M2 to M6 from x %.3f to %.3f" [expr {$row_lx / double($dbu)}] [expr {$row_ux / double($dbu)}]]
     }
 }
 
