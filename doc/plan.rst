@@ -601,6 +601,10 @@ carries part of it:
 - M6 to M7 via arrays at a cut pitch of 0.078 um. The default arrays put V6
   cuts 34 nm apart, under the deck's 45 nm spacing.
 - Via stacks from M5 to the macros' M4 supply pins and from the rails to M5.
+- The margin under the south row is blocked for signals on M2 to M6. The SRAM
+  M5 strap ends and the M6 pair leave gaps there narrower than a signal's
+  spacing to them needs, and no pin lies in it. The router, taking the sorted
+  store's read data east under the row, otherwise left shorts there.
 
 Static IR drop is at most 3% a rail at SS, counting 4 mW for each 256x64 macro
 and 7 mW for each 256x128 macro. The design review's first model of the grid

@@ -46,7 +46,7 @@ switch -- $fault {
         # One spare resized, one driving a load, one input moved off its tie
         # and one removed.
         foreach name {spare_3_2 spare_5_0 spare_6_2 spare_7_4} { [$block findInst $name] setDoNotTouch 0 }
-        [$block findNet spare_6_low] setDoNotTouch 0
+        foreach name {spare_6_low spare_7_low} { [$block findNet $name] setDoNotTouch 0 }
         [$block findInst spare_3_2] swapMaster [$db findMaster NAND2x2_ASAP7_75t_L]
         set probe [odb::dbNet_create $block spare_probe]
         [[$block findInst spare_5_0] findITerm Y] connect $probe

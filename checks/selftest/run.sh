@@ -143,16 +143,20 @@ expect instances FAIL "not 21 macros" env CHECK_DB="$work/macro_removed.odb" "${
 expect instances FAIL "spare faults" env CHECK_DB="$work/spares.odb" "${openroad[@]}" checks/instances.tcl
 expect instances FAIL "missing" env CHECK_DB="$work/none.odb" "${openroad[@]}" checks/instances.tcl
 
-expect clock-slew FAIL "no clock tree" python3 checks/clock_slew.py "$placed" --work "$work/slew_placed"
 # The plain tree's leaves are over the 60 ps bar at TT (about 95 ps on placement
-# estimates), so the cases of the SDC limit raise the bar out of their way.
-expect clock-slew FAIL "over the 60 ps bar at TT" python3 checks/clock_slew.py "$work/clock_tree.odb" --work "$work/slew_bar"
+# estimates), and its trunk over the 100 ps bar of the tree's own cells, so
+# each case raises the bars that it does not test out of its way.
+expect clock-slew FAIL "no clock tree" python3 checks/clock_slew.py "$placed" --work "$work/slew_placed" --tree-bar-ps 100000
+expect clock-slew FAIL "over the 60 ps bar at TT" python3 checks/clock_slew.py "$work/clock_tree.odb" --work "$work/slew_bar" \
+    --tree-bar-ps 100000
+expect clock-slew FAIL "tree cell inputs of clk over the 100 ps bar" python3 checks/clock_slew.py "$work/clock_tree.odb" \
+    --work "$work/slew_cells" --typical-bar-ps 200
 expect clock-slew PASS "no set_max_transition" python3 checks/clock_slew.py "$work/clock_tree.odb" --work "$work/slew_tree" \
-    --typical-bar-ps 200
+    --typical-bar-ps 200 --tree-bar-ps 100000
 expect clock-slew PASS "within the SDC clock-path limit" python3 checks/clock_slew.py "$work/clock_tree.odb" \
-    --sdc-dir "$work/sdc_loose" --work "$work/slew_loose" --typical-bar-ps 200
+    --sdc-dir "$work/sdc_loose" --work "$work/slew_loose" --typical-bar-ps 200 --tree-bar-ps 100000
 expect clock-slew FAIL "over the SDC clock-path limit of 20.0 ps" python3 checks/clock_slew.py "$work/clock_tree.odb" \
-    --sdc-dir "$work/sdc_tight" --work "$work/slew_tight" --typical-bar-ps 200
+    --sdc-dir "$work/sdc_tight" --work "$work/slew_tight" --typical-bar-ps 200 --tree-bar-ps 100000
 expect clock-slew FAIL "missing" python3 checks/clock_slew.py "$work/none.odb" --work "$work/slew_none"
 
 echo "selftest: $passed passed, $failed failed"
