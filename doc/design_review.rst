@@ -465,3 +465,215 @@ from the clean run of ``a381da5``.
        delay buffers once the subtrees are balanced. They have no 60 ps bar,
        and sign-off holds them to the Liberty slew limit.
      - sign-off ``electrical``; ``check-clock-slew`` reads every tree pin
+
+Review of the spare plan
+------------------------
+
+Release 1.2 puts 66 spare clusters into the base layers (specification,
+section Spare cells). The plan was read for where a cluster hurts placement,
+routing, timing or the grid, and against the flow steps that touch its cells.
+Rows 41 and 42 stopped the first trial runs of the plan at detailed
+placement, and row 43 was found by reading the stitcher. All three were fixed
+before the release run. The measured figures
+are from the release run (``@RELEASE@``) unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 41
+     - serious
+     - The scan stage ties every SI to one net, but the tie repair of the
+       placement stage gives each flop its own tie before the spares are
+       added, so a spare flop found no scan tie and the stage stopped.
+     - A spare flop takes the CLK, SE and SI nets of the nearest core
+       register. The stitcher then puts it on a chain and the tree builder
+       on that register's leaf.
+     - stitch log (@SPARE_FLOPS@ spare flops on chains 0 to 6);
+       ``check-scan`` flushes every chain of the final netlist
+   * - 42
+     - serious
+     - ``global_connect`` skips ``dont_touch`` cells, so the 726 gates and ties
+       of the clusters had no supply and the placement stage stopped
+       (1,452 supply pins off VDD and VSS).
+     - The supplies of every spare are joined when it is created.
+     - supply check at the end of every stage; sign-off ``grid``
+   * - 43
+     - moderate
+     - A spare flop has its D tied, so the reset sets it and the stitcher
+       could end a chain on it. A later change that uses the flop gives it a
+       D that the reset may not set, and that chain's ``scan_out`` would be
+       unknown after reset in functional mode.
+     - The stitcher never ends a chain on a spare flop.
+     - four-state simulation of the final netlist
+   * - 44
+     - moderate
+     - A cluster is 5.35 um of one row. Placed after global placement, it
+       pushes the logic under it aside, in the lanes' dense band too, and
+       legalization lengthens wires there.
+     - The clusters take 95 um^2, 0.2% of the core. Every tile puts its
+       cluster at the legal place nearest its centre, and the legalizer
+       spreads the displaced cells. Setup after placement repair and in
+       sign-off is compared with Release 1.1 in the run record.
+     - sign-off ``slack`` (setup @SETUP@ at SS)
+   * - 45
+     - minor
+     - Each tie net reaches 21 inputs within 5 um on M1 and M2, and each
+       spare flop adds a clock and two scan wires, so a cluster adds local
+       demand on the lower layers.
+     - Accepted. 66 clusters add about 1,400 pin connections to about
+       200,000.
+     - global route overflow (@OVERFLOW@) and the router's markers
+       (@MARKERS@) in the release run; ``make pictures`` congestion map
+   * - 46
+     - minor
+     - Each spare flop is one more sink on its region's leaf and one more
+       flop in its chain, which loads the leaf and adds a shift path that
+       may need a hold buffer.
+     - Accepted. The leaves take at most 16 registers, and shift paths are
+       repaired with the functional ones.
+     - ``check-clock-slew``; sign-off ``slack`` in shift mode
+   * - 47
+     - minor
+     - The spares draw current where no logic needs it.
+     - Accepted. Their inputs are tied, so only the 66 flops switch, with
+       their clock.
+     - sign-off ``ir`` (@IR@)
+   * - 48
+     - minor
+     - A spare flop hangs on the clock gate of its nearest register, which
+       may not be the gate that a later change needs.
+     - The change moves the flop's CLK to a leaf net of the needed gate
+       nearby, on metal alone (specification, section Spare cells).
+     - the ECO trial (run record)
+   * - 49
+     - moderate
+     - The 66 spare flops are state that the RTL lacks, and the spare gates
+       have open outputs.
+     - Accepted. No spare drives a port or a register, so equivalence and
+       gate simulation see only dead logic and chain flops.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` on the final netlist
+   * - 50
+     - moderate
+     - A repair or ECO step could resize, buffer or remove a spare, or
+       connect a load to its output.
+     - Gates, ties and tie nets are ``dont_touch``, every spare is fixed, and
+       the instance check fails on a lost, resized, moved or loaded spare.
+     - ``check-instances`` (seen failing on a copy with four faulty spares)
+
+Review of Release 1.2
+---------------------
+
+The items of Release 1.2 beside the spares, each with the run that covers
+it. Unless a row names another, the run is the release run (``@RELEASE@``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 51
+     - moderate
+     - The floorplan derived the die from the synthesized area on every run,
+       so a resynthesis moved the die, the rows and the pins after the
+       outline was frozen.
+     - The die is a constant (313.20 x 177.12 um), and the floorplan stage
+       stops when the netlist no longer gives 46% +- 1% in it. With the
+       target set to 40% it stopped with "the netlist gives 45.75%
+       utilization in the frozen outline, outside 40% +- 1%".
+     - the floorplan stage; ``check-floorplan-final`` holds the die size
+   * - 52
+     - moderate
+     - The keep-out in the GDS was inspected once and held by no check, and
+       the keep-out's placement blockage reached the GDS on 26/0, outside
+       the kit's map.
+     - The stream step no longer draws placement blockages.
+       ``check-gds-keepout`` fails on any shape in the keep-out, fill
+       included, and ``check-gds-layers`` on a layer outside the map. Both
+       failed on the Release 1.1 GDS and on derived faulty copies.
+     - own checks on the release GDS
+   * - 53
+     - moderate
+     - Sign-off read 147.8 ps of register skew on ``clk`` at SS, and the worst
+       setup path ran between two expander registers 68 ps apart, with no
+       stated figure for the tree.
+     - The specification states the skew the tree is built for (section
+       Clock tree, Skew): 160 ps globally at SS, 100 ps inside the two
+       subtrees that span the die, 25 ps inside the others.
+     - ``make clock-report`` on the release run (@SKEW@)
+   * - 54
+     - moderate
+     - Tree cell inputs had no bar. The SRAM branch's south row driver read
+       162.7 ps at SS behind a 164 um root net.
+     - Bar of 100 ps at every corner and mode, met by the branch root between
+       the rows and the far-load step (specification, section Clock tree).
+     - ``check-clock-slew`` (@TREE@)
+   * - 55
+     - minor
+     - Row 40: a root delay buffer with two clock gate loads 173 um apart.
+     - Covered by the bar. The far-load step moves one of the two loads to a
+       new buffer placed toward it.
+     - ``check-clock-slew``
+   * - 56
+     - moderate
+     - On the release netlist the far-load step put three repeaters in series
+       beside the expander gate's feed, where the label pair left no row
+       between the driver and its load. The expander's subtree came out 70 ps
+       late and every other subtree was padded to match (43 gate delay
+       buffers, a register mean of 538 ps at the tree stage).
+     - A split whose new buffer would stand within 10 um of its only load is
+       skipped. The first release attempt was stopped after its tree stage,
+       and the tree stage rerun on its netlist gave 5 gate delay buffers and
+       a mean of 467 ps.
+     - cts stage log of the release run (@CTS@)
+   * - 57
+     - moderate
+     - With the shorter branch wires the SRAM lead at FF rose above the
+       5 to 45 ps that the specification accepted (36.8 to 56.1 ps on a
+       detail-routed trial).
+     - The FF window is 5 to 75 ps. A larger lead at FF costs only the hold
+       of the read paths, which keep 111 ps at 75 ps (specification,
+       section SRAM clock arrival). The SS window is unchanged.
+     - ``check-sram-lead`` (@LEAD@)
+   * - 58
+     - moderate
+     - Sign-off's ``rtl`` compared 447 register next states over random
+       cycles only, among them the cluster count and overflow flag, which
+       sat behind a retimed entry and never moved there.
+     - The expander holds bit 63 of ``eligible`` as the constant 1, and the
+       retimed entry is gone (specification, section RTL freeze).
+     - sign-off ``rtl`` (@RTL@)
+   * - 59
+     - minor
+     - The layout picture drew every layer at once and showed little beyond
+       the macro outlines.
+     - ``make pictures`` draws the placement by unit with the spare clusters,
+       the grid on M5 to M7, the IR drop of each rail and the congestion.
+     - ``runs/*.png`` from the release run
+   * - 60
+     - moderate
+     - The base had never been tried with a metal-only change.
+     - A throwaway patch was mapped onto spares and routed on metal alone on a
+       scratch copy of a routed database (run record).
+     - @ECO@
+   * - 61
+     - serious
+     - On the Release 1.2 netlist the router took the sorted store's read data
+       east under the south row, to reduction registers in the southeast
+       corner, and left shorts in the die margin, where the SRAM M5 strap
+       ends and the M6 pair leave no legal gap: three markers in the trial
+       run, one short to VDD in the second release attempt (``3008860``),
+       and four shorts against the obstruction with M5 alone blocked in the
+       third (``77d4df4``).
+     - The margin under the south row is blocked on M2 to M6 (``2cbeffb``).
+       No pin lies in it.
+     - router markers, sign-off ``routing`` and ``lvs`` (@MARGIN@)

@@ -209,10 +209,13 @@ foreach row {south north} {
     # narrower than a signal's wide-metal spacing needs. The router, taking
     # read data east under the row, left shorts there, with only M5 blocked
     # too. No pin lies in that margin, so every signal layer below M7 is
-    # blocked there.
+    # blocked there. Below M5 the blockage stops three M4 pitches short of the
+    # core edge, where the lowest macro pins sit on M4 and need their spacing.
     if {$row eq "south"} {
+        set pin_clearance [expr {round($south_margin_pin_clearance * $dbu)}]
         foreach layer_name {M2 M3 M4 M5 M6} {
-            odb::dbObstruction_create $block [$tech findLayer $layer_name] $row_lx [$die yMin] $row_ux [$core_box yMin]
+            set top [expr {$layer_name in {M5 M6} ? [$core_box yMin] : [$core_box yMin] - $pin_clearance}]
+            odb::dbObstruction_create $block [$tech findLayer $layer_name] $row_lx [$die yMin] $row_ux $top
         }
         puts [format "pdn: south margin blocked on M2 to M6 from x %.3f to %.3f" [expr {$row_lx / double($dbu)}] [expr {$row_ux / double($dbu)}]]
     }

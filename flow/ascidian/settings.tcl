@@ -33,6 +33,7 @@ set sram_m6_pitch 3.0            ;# divides both SRAM heights
 set sram_m6_spacing 0.072
 set sram_m6_edge 0.3             ;# centre of the outer M6 strap from the die-side SRAM edge
 set margin_m6_offset 0.144       ;# outer M6 strap of the die margin pair, from the die edge
+set south_margin_pin_clearance 0.144  ;# margin blockage below M5 to the core edge, three M4 pitches
 set track_share_limit {M6 0.20 M7 0.30}
 set supply_pin_length 1.0        ;# VDD and VSS pins at both ends of every M7 strap
 set supply_volts 0.63
