@@ -475,7 +475,7 @@ routing, timing or the grid, and against the flow steps that touch its cells.
 Rows 41 and 42 stopped the first trial runs of the plan at detailed
 placement, and row 43 was found by reading the stitcher. All three were fixed
 before the release run. The measured figures
-are from the release run (``@RELEASE@``) unless a row names another.
+are from the release run (``487c1b0``) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +494,7 @@ are from the release run (``@RELEASE@``) unless a row names another.
      - A spare flop takes the CLK, SE and SI nets of the nearest core
        register. The stitcher then puts it on a chain and the tree builder
        on that register's leaf.
-     - stitch log (@SPARE_FLOPS@ spare flops on chains 0 to 6);
+     - stitch log (5,985 flops on the core chains, 66 of them spares);
        ``check-scan`` flushes every chain of the final netlist
    * - 42
      - serious
@@ -528,8 +528,8 @@ are from the release run (``@RELEASE@``) unless a row names another.
        demand on the lower layers.
      - Accepted. 66 clusters add about 1,400 pin connections to about
        200,000.
-     - global route overflow (@OVERFLOW@) and the router's markers
-       (@MARKERS@) in the release run; ``make pictures`` congestion map
+     - global route overflow (none, 16.13% of the capacity used) and the router's markers
+       (0 after detailed routing and after each ECO round) in the release run; ``make pictures`` congestion map
    * - 46
      - minor
      - Each spare flop is one more sink on its region's leaf and one more
@@ -570,7 +570,7 @@ Review of Release 1.2
 ---------------------
 
 The items of Release 1.2 beside the spares, each with the run that covers
-it. Unless a row names another, the run is the release run (``@RELEASE@``).
+it. Unless a row names another, the run is the release run (``487c1b0``).
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +607,10 @@ it. Unless a row names another, the run is the release run (``@RELEASE@``).
        setup path ran between two expander registers 68 ps apart, with no
        stated figure for the tree.
      - The specification states the skew the tree is built for (section
-       Clock tree, Skew): 160 ps globally at SS, 100 ps inside the two
-       subtrees that span the die, 25 ps inside the others.
-     - ``make clock-report`` on the release run (@SKEW@)
+       Clock tree, Skew): 160 ps globally at SS, 100 ps inside a subtree
+       whose registers span more than 125 um, 25 ps inside the others.
+     - ``make clock-report`` on the release run (132.3 ps globally at SS,
+       78.2 ps at most inside a wide subtree, 22.7 ps inside the others)
    * - 54
      - moderate
      - Tree cell inputs had no bar. The SRAM branch's south row driver read
@@ -634,7 +635,7 @@ it. Unless a row names another, the run is the release run (``@RELEASE@``).
        skipped. The first release attempt was stopped after its tree stage,
        and the tree stage rerun on its netlist gave 5 gate delay buffers and
        a mean of 467 ps.
-     - cts stage log of the release run (@CTS@)
+     - cts stage log of the release run (register mean 489.6 ps at SS after the tree stage, 15 gate delay buffers)
    * - 57
      - moderate
      - With the shorter branch wires the SRAM lead at FF rose above the
@@ -674,6 +675,9 @@ it. Unless a row names another, the run is the release run (``@RELEASE@``).
        run, one short to VDD in the second release attempt (``3008860``),
        and four shorts against the obstruction with M5 alone blocked in the
        third (``77d4df4``).
-     - The margin under the south row is blocked on M2 to M6 (``2cbeffb``).
-       No pin lies in it.
+     - The margin under the south row is blocked on M2 to M6 (``2cbeffb``),
+       since no pin lies in it. That attempt kept two spacing faults between
+       the blockage and the M4 wires of the queue's and the sums macro's
+       lowest pins, which sit at the core edge, so below M5 the blockage
+       stops 0.144 um short of it (``487c1b0``).
      - router markers, sign-off ``routing`` and ``lvs`` (@MARGIN@)

@@ -11,7 +11,7 @@ monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
 that ``make views`` wrote from the routed layout of the release run of
-Release 1.1, one clean ``make signoff`` of commit ``59d55d7``.
+Release 1.2, one clean ``make signoff`` of commit ``487c1b0``.
 
 Views
 -----
@@ -76,7 +76,9 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the release run.
+Positions are the pin centres in the layout of the release run. They have not
+moved since Release 1.1. The pins of the abstract and of the final DEF are the
+same shapes in the same places in both release runs.
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +208,14 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 351 to 525 ps
-     - 224 to 347 ps
+     - 373 to 529 ps
+     - 230 to 352 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - 127 to 155 ps
-     - 81 to 98 ps
+     - 135 to 160 ps
+     - 86 to 102 ps
 
 ``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
 ``clk_ring`` is asynchronous to it. The block has its own synchronisers for the
@@ -221,10 +223,100 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 447 ps (``clk``) and 184 ps
-(``clk_ring``) at SS, and 276 ps and 108 ps at FF, with the sign-off
+which the port budgets count from, was 479 ps (``clk``) and 189 ps
+(``clk_ring``) at SS, and 298 ps and 112 ps at FF, with the sign-off
 constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
+
+The arrivals below are those of ``make clock-report`` on the release run's
+layout, from the clock pin in ``func`` mode, per clock gate. Skew is the
+spread from the earliest to the latest sink of a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock sinks
+     - number
+     - mean at SS
+     - skew at SS
+     - mean at FF
+     - skew at FF
+   * - every register on ``clk``
+     - 5985
+     - 478.5 ps
+     - 132.3 ps
+     - 297.7 ps
+     - 100.8 ps
+   * - ``u_expander.gated_clk``
+     - 1174
+     - 523.9 ps
+     - 45.4 ps
+     - 336.9 ps
+     - 42.0 ps
+   * - ``u_reduction.gated_clk``
+     - 1129
+     - 477.7 ps
+     - 70.9 ps
+     - 298.1 ps
+     - 56.6 ps
+   * - ``u_output.gated_clk``
+     - 417
+     - 455.9 ps
+     - 22.7 ps
+     - 281.0 ps
+     - 18.8 ps
+   * - ``u_neighbour.gated_clk``
+     - 396
+     - 457.9 ps
+     - 78.2 ps
+     - 280.7 ps
+     - 47.0 ps
+   * - ``u_neighbour.g_lane[0:7].u_lane.gated_clk``, each
+     - 292 to 296
+     - 456.9 to 472.4 ps
+     - 9.3 to 16.8 ps
+     - 279.3 to 292.7 ps
+     - 7.6 to 12.0 ps
+   * - ``u_sorter.gated_clk``
+     - 309
+     - 469.3 ps
+     - 16.6 ps
+     - 291.0 ps
+     - 18.5 ps
+   * - ``u_ingest.gated_clk``
+     - 151
+     - 454.8 ps
+     - 9.7 ps
+     - 279.6 ps
+     - 7.6 ps
+   * - ``u_config_ring.core_gated_clk``
+     - 54
+     - 456.1 ps
+     - 3.7 ps
+     - 280.4 ps
+     - 3.8 ps
+   * - ungated registers on ``clk``
+     - 5
+     - 444.8 ps
+     - 0.6 ps
+     - 270.0 ps
+     - 0.5 ps
+   * - SRAM branch (macro clock pins)
+     - 21
+     - 418.5 ps
+     - 23.6 ps
+     - 251.0 ps
+     - 10.7 ps
+   * - every sink on ``clk_ring``
+     - 174
+     - 189.3 ps
+     - 15.7 ps
+     - 111.8 ps
+     - 11.5 ps
+
+The tree is built for the skew that the specification allows (section Clock
+tree, Skew), with the SRAM branch ahead of the registers' mean by design
+(section SRAM clock arrival).
 
 Port timing
 -----------
@@ -245,34 +337,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -236 to -191 ps
-     - 291 to 368 ps
-     - -169 to -125 ps
-     - 206 to 226 ps
+     - -293 to -215 ps
+     - 352 to 385 ps
+     - -194 to -136 ps
+     - 220 to 250 ps
    * - ``clu_ready``
-     - 199 ps
-     - 324 ps
-     - 66 ps
-     - 220 ps
+     - 178 ps
+     - 364 ps
+     - 76 ps
+     - 243 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 26 to 285 ps
-     - 41 to 60 ps
-     - 2.2 to 154 ps
-     - 36 to 42 ps
+     - 66 to 530 ps
+     - 9.6 to 51 ps
+     - 23 to 289 ps
+     - 20 to 34 ps
    * - ``scan_in[6:0]``
-     - -258 to -100 ps
-     - 233 to 358 ps
-     - -170 to -30 ps
-     - 123 to 228 ps
+     - -294 to -155 ps
+     - 280 to 394 ps
+     - -179 to -77 ps
+     - 159 to 245 ps
    * - ``scan_in[7]``
-     - -48 ps
-     - 111 ps
-     - -32 ps
-     - 69 ps
+     - -27 ps
+     - 97 ps
+     - -9.7 ps
+     - 53 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -319 ps, -55 ps
+     - -314 ps, -65 ps
      - not checked
-     - -202 ps, -42 ps
+     - -201 ps, -46 ps
      - not checked
 
 .. list-table::
@@ -282,20 +374,20 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 657 to 760 ps
-     - 378 to 433 ps
+     - 697 to 815 ps
+     - 408 to 467 ps
    * - ``clu_*`` outputs
-     - 509 to 621 ps
-     - 310 to 370 ps
+     - 513 to 629 ps
+     - 311 to 380 ps
    * - ``ring_out``
-     - 340 to 400 ps
-     - 197 to 231 ps
+     - 342 to 402 ps
+     - 199 to 233 ps
    * - ``scan_out[6:0]``
-     - 512 to 790 ps
-     - 314 to 543 ps
+     - 551 to 802 ps
+     - 338 to 497 ps
    * - ``scan_out[7]``
-     - 232 to 265 ps
-     - 141 to 161 ps
+     - 282 to 330 ps
+     - 178 to 205 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
 long wires from their last flops.

@@ -604,7 +604,9 @@ carries part of it:
 - The margin under the south row is blocked for signals on M2 to M6. The SRAM
   M5 strap ends and the M6 pair leave gaps there narrower than a signal's
   spacing to them needs, and no pin lies in it. The router, taking the sorted
-  store's read data east under the row, otherwise left shorts there.
+  store's read data east under the row, otherwise left shorts there. Below
+  M5 the blockage stops 0.144 um (three M4 pitches) short of the core edge,
+  since the lowest M4 pins of the queue and sums macros sit at that edge.
 
 Static IR drop is at most 3% a rail at SS, counting 4 mW for each 256x64 macro
 and 7 mW for each 256x128 macro. The design review's first model of the grid
@@ -678,20 +680,23 @@ Skew
 
 The tree is built for a spread of the register clock arrivals on ``clk`` of at
 most 160 ps at SS (13% of the period) and 115 ps at FF, and inside one gated
-subtree of at most 100 ps at SS for the two subtrees that span the die (the
-expander's and the reduction's) and 25 ps for every subtree under 125 um
-across. Paths inside a subtree are timed with its own skew, and setup and
-hold are repaired on the extracted layout, so the skew costs slack but no
-correctness. ``make clock-report`` gives the figures per clock and clock gate
-at SS and FF, with the SRAM branch apart.
+subtree of at most 100 ps at SS where the subtree's registers span more than
+125 um (the expander, the reduction, the neighbour engine's own registers and
+the ingest) and 25 ps where they span less. Paths inside a subtree are timed
+with its own skew, and setup and hold are repaired on the extracted layout, so
+the skew costs slack but no correctness. ``make clock-report`` gives the
+figures per clock and clock gate at SS and FF, with the SRAM branch apart.
 
-The spread follows placement. In the Release 1.1 run it was 147.8 ps at SS
-(sign-off's ``clock_skew_ns``), 90.8 ps inside the reduction's subtree, whose
-registers span 307 um, 88.4 ps inside the expander's, and 3 to 23 ps in the
-other subtrees. The expander's west registers sat behind two long branch
-wires, and the worst setup path ran from one of them (arriving at 536 ps) to
-a register near the gate (468 ps). The earliest register hung straight off a
-branch buffer of the reduction, one level above the others.
+The spread follows placement and depth. In the Release 1.1 run it was
+147.8 ps at SS (sign-off's ``clock_skew_ns``), 90.8 ps inside the reduction's
+subtree, whose registers span 307 um, 88.4 ps inside the expander's, and 3 to
+23 ps in the other subtrees. The expander's west registers sat behind two long
+branch wires, and the worst setup path ran from one of them (arriving at
+536 ps) to a register near the gate (468 ps). In the Release 1.2 run, with
+the far-load step, it is 132.3 ps at SS and 100.8 ps at FF, 78.2 ps inside
+the neighbour engine's own subtree (136 um across, its registers 13 to 15
+levels deep), 70.9 ps in the reduction's, 45.4 ps in the
+expander's, and 3.7 to 22.7 ps in the subtrees under 125 um.
 
 We do not build for less. A tighter figure would need the gated subtrees
 balanced again on the extracted layout, as the SRAM branch is trimmed, and
