@@ -520,7 +520,7 @@ are from the release run (``487c1b0``) unless a row names another.
        cluster at the legal place nearest its centre, and the legalizer
        spreads the displaced cells. Setup after placement repair and in
        sign-off is compared with Release 1.1 in the run record.
-     - sign-off ``slack`` (setup @SETUP@ at SS)
+     - sign-off ``slack`` (setup +24.1 ps at SS, hold +8.6 ps at FF)
    * - 45
      - minor
      - Each tie net reaches 21 inputs within 5 um on M1 and M2, and each
@@ -543,7 +543,7 @@ are from the release run (``487c1b0``) unless a row names another.
      - The spares draw current where no logic needs it.
      - Accepted. Their inputs are tied, so only the 66 flops switch, with
        their clock.
-     - sign-off ``ir`` (@IR@)
+     - sign-off ``ir`` (2.45% on VDD, 2.56% on VSS)
    * - 48
      - minor
      - A spare flop hangs on the clock gate of its nearest register, which
@@ -617,7 +617,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
        162.7 ps at SS behind a 164 um root net.
      - Bar of 100 ps at every corner and mode, met by the branch root between
        the rows and the far-load step (specification, section Clock tree).
-     - ``check-clock-slew`` (@TREE@)
+     - ``check-clock-slew`` (missed on one pin: 117.2 ps at SS at ``gate_delay_2/A``, row 62)
    * - 55
      - minor
      - Row 40: a root delay buffer with two clock gate loads 173 um apart.
@@ -644,7 +644,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
      - The FF window is 5 to 75 ps. A larger lead at FF costs only the hold
        of the read paths, which keep 111 ps at 75 ps (specification,
        section SRAM clock arrival). The SS window is unchanged.
-     - ``check-sram-lead`` (@LEAD@)
+     - ``check-sram-lead`` (50.4 to 74.0 ps at SS, 42.2 to 52.9 ps at FF)
    * - 58
      - moderate
      - Sign-off's ``rtl`` compared 447 register next states over random
@@ -652,7 +652,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
        sat behind a retimed entry and never moved there.
      - The expander holds bit 63 of ``eligible`` as the constant 1, and the
        retimed entry is gone (specification, section RTL freeze).
-     - sign-off ``rtl`` (@RTL@)
+     - sign-off ``rtl`` (129 of 20,444 compare points on random cycles, ``u_output.vmean_square`` among them, with no note of unmoved registers)
    * - 59
      - minor
      - The layout picture drew every layer at once and showed little beyond
@@ -665,7 +665,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
      - The base had never been tried with a metal-only change.
      - A throwaway patch was mapped onto spares and routed on metal alone on a
        scratch copy of a routed database (run record).
-     - @ECO@
+     - ``make eco-trial`` and ``signoff/eco_trial.toml`` on the release run's database: ``frozen``, ``placement`` and ``routing`` pass (run record)
    * - 61
      - serious
      - On the Release 1.2 netlist the router took the sorted store's read data
@@ -680,4 +680,19 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
        the blockage and the M4 wires of the queue's and the sums macro's
        lowest pins, which sit at the core edge, so below M5 the blockage
        stops 0.144 um short of it (``487c1b0``).
-     - router markers, sign-off ``routing`` and ``lvs`` (@MARGIN@)
+     - router markers, sign-off ``routing`` and ``lvs`` (0 markers, ``routing`` and ``lvs`` pass)
+   * - 62
+     - moderate
+     - In the release run the expander gate's feed still crossed the label
+       pair, 73 um with no row between, where row 56's fix leaves it, and the
+       balance buffer at the gate read 117.2 ps at SS.
+     - Open. The gate's feed must come from a branch east of the pair.
+     - ``check-clock-slew`` (fails; ``signoff/pending``)
+   * - 63
+     - moderate
+     - The stitcher ended the ring chain on ``u_config_ring.held[34]_reg``,
+       which its reset analysis counts as set but which loads only when a
+       threshold transfer launches. The four-state run of the final netlist
+       reads ``scan_out[7]`` unknown after reset.
+     - Open. The tail must be a flop that the reset itself sets.
+     - ``check-four-state`` (fails; ``signoff/pending``)

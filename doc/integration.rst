@@ -135,18 +135,20 @@ the same x positions. Positions are strap centres.
      - 69 ends, x = 3.28 to 307.92 um
 
 No strap enters the keep-out column from the north. The release run drew
-151 mW in the workload at SS, so each net carries about 240 mA at 0.63 V, on
-average 1.8 mA a strap end. The figure is an estimate: 144 mW of it is the
-SRAMs' power from their typical-only Liberty models.
+151.2 mW in the workload at SS (sign-off's ``power_mw``), so each net carries
+about 240 mA at 0.63 V, on average 1.8 mA a strap end. The figure is an
+estimate, because 144.1 mW of it (``macro_power_mw``) is the SRAMs' power from
+their typical-only Liberty models.
 
 The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
 the block 3% a rail. The release run dropped 2.45% (15.5 mV) on VDD and
-2.55% (16.1 mV) on VSS, worst under the label pair (1.39% and 1.45% in the
-run of Release 1.0, whose north margin pair also took the SRAM M5 straps). Both figures are estimates for the same reason as the
-power.
+2.56% (16.1 mV) on VSS, worst under the label pair (2.45% and 2.55% in the
+release run of Release 1.1, and 1.39% and 1.45% in that of Release 1.0, whose
+north margin pair also took the SRAM M5 straps). Both figures are estimates
+for the same reason as the power.
 
 Keep-out
 --------
@@ -164,7 +166,8 @@ from the outline on DIEAREA (235/0) and the size from the flow's settings, and
 it fails on any shape of any layer that overlaps the corner, the die outline
 aside. A shape that only abuts the corner passes.
 
-We ran it on the files of the release 1.1 build:
+The own checks of the release run ran it and ``check-gds-layers`` on the
+final GDS of Release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -172,19 +175,14 @@ We ran it on the files of the release 1.1 build:
    * - GDS
      - ``check-gds-keepout``
      - ``check-gds-layers``
-   * - release 1.1 GDS
-     - fail: one shape, the keep-out's placement blockage on 26/0
-     - fail: 26/0 with 2 shapes (the keep-out and the clock strip's soft
-       blockage)
-   * - release 1.1 DEF streamed again by the current stream step
+   * - Release 1.2, release run
      - pass: no shape in the corner, none on its edge
-     - pass
+     - pass: nothing on V7, M8, V8, M9, V9 or Pad, and every layer in the
+       kit's map
 
-Apart from 26/0 the two files are the same. Each holds 124 cells and the
-same number of shapes on each of the other 38 layers (35,001,416 in all), and
-KLayout's ``LayoutDiff`` finds them equal once 26/0 is taken out of the
-release file. The GDS of Release 1.1 brings 26/0 into the SoC if it is merged
-as it stands, so the merge must drop that layer.
+The GDS of Release 1.1 held two shapes on 26/0, the keep-out's placement
+blockage and the clock strip's soft blockage, so an SoC that merged that file
+must drop the layer.
 
 The abstract obstructs M1 to M7 over the rest of the outline and has neither
 pin nor obstruction in the keep-out, so the SoC's router sees the corner free
@@ -223,7 +221,7 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 479 ps (``clk``) and 189 ps
+which the port budgets count from, was 478 ps (``clk``) and 189 ps
 (``clk_ring``) at SS, and 298 ps and 112 ps at FF, with the sign-off
 constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
@@ -475,8 +473,8 @@ layout they were written from, except the keep-out check, which the own checks
 run on the final GDS (the views' GDS must be the same file).
 ``make check-views-selftest`` shows the LEF and timing checks failing on
 copies with one fault each, and ``make check-selftest`` does the same for the
-GDS and grid checks. The results below are those of the release run's views,
-except the GDS rows, which were run on the files of the release 1.1 build. The
+GDS and grid checks. The results below are those of the own checks of the
+release run of Release 1.2, on its views and its final GDS and database. The
 LEF and timing faults listed with them failed their checks on copies of the
 views of Release 1.0 (``check-views-selftest``, 13 of 13 cases as expected).
 The GDS and grid faults failed on copies derived from the placed database of
@@ -511,15 +509,15 @@ expected).
      - no shape on V7, M8, V8, M9, V9 or Pad, and no layer outside the kit's
        map (the LEF/DEF map of the platform's ``asap7.lyt`` and the layers of
        its ``asap7.lyp``); the copy equals the final GDS
-     - fail on the release 1.1 GDS (26/0 with 2 shapes), pass on its DEF
-       streamed again (section Keep-out); fails on a shape on M8, a shape on
-       26/0 and a missing file
+     - pass: no shape on V7, M8, V8, M9, V9 or Pad, every layer in the map
+       (109 layer and datatype pairs), and the copy equals the final GDS;
+       fails on a shape on M8, a shape on 26/0 and a missing file
    * - GDS keep-out (``check-gds-keepout`` on ``build/flow/final``)
      - no shape on any layer in the keep-out, fill included, the die outline
        aside
-     - fail on the release 1.1 GDS (the placement blockage on 26/0), pass on
-       its DEF streamed again; fails on an M3 box 1 um inside the northeast
-       corner, on settings without ``keepout_size`` and on a missing file
+     - pass: no shape in the keep-out and none abutting it; fails on an M3
+       box 1 um inside the northeast corner, on settings without
+       ``keepout_size`` and on a missing file
    * - grid (``check-grid-tracks``)
      - M6 and M7 track share of the grid in the final database
      - pass: M6 18.4% (limit 20%), M7 29.8% (limit 30%)

@@ -789,7 +789,7 @@ instances) and 95 um^2 (0.2% of the core). A tile gets no cluster inside a
 macro, within 2.16 um of one (its halo and pin channel), in the clock strip,
 in the keep-out, or within 8.64 um of the core edge, where the pin bands and
 their port buffers lie. Every core register lies within 25 um of a cluster
-(17.8 um on the frozen netlist), and the placement stage stops if one does not.
+(17.6 um on the Release 1.2 netlist), and the placement stage stops if one does not.
 
 - Placement. The clusters are added after global placement and the
   placement repairs, legalized with the rest of the cells and then fixed, so
@@ -802,14 +802,15 @@ their port buffers lie. Every core register lies within 25 um of a cluster
 - Names. Cluster n has ``spare_n_tie`` on net ``spare_n_low``, and its cells
   ``spare_n_0`` to ``spare_n_10`` in the order of the table, the flop last.
 - Spare flops and scan. Each spare flop is a scan flop already on a chain.
-  When the clusters are placed, its CLK takes the clock net of the nearest core
-  register, SE takes ``scan_en`` and SI the scan tie, like every flop before
-  stitching. The stitcher then puts it on the chain of its stripe, and the
-  tree builder hangs it on the leaf of that region, under that register's
-  clock gate. The flop is not ``dont_touch``, since both steps reconnect its
-  pins. A later change that uses a spare flop moves only its D and QN nets,
-  and its chain position, clock and scan enable stay as they are, so the block
-  stays full scan. A change that needs another unit's clock gate moves the
+  When the clusters are placed, its CLK, SE and SI take the nets of the
+  nearest core register, the SI net being that register's scan tie until the
+  chains are stitched. The stitcher then puts it on the chain of its stripe,
+  never as the chain's last flop, and the tree builder hangs it on the leaf of
+  that region, under that register's clock gate. The flop is not
+  ``dont_touch``, since both steps reconnect its pins. A later change that
+  uses a spare flop moves its D off the tie and adds loads to its QN, and its
+  chain position, clock and scan enable stay as they are, so the block stays
+  full scan. A change that needs another unit's clock gate moves the
   flop's CLK to a leaf net of that gate nearby, also on metal alone.
 - Function. The spares add no path from a port or register to a port or
   register. The bench, coverage and mutants run on the RTL, which has no
@@ -903,9 +904,10 @@ cycles after its select. ``signoff`` also runs these benches on the
 synthesized and final netlists from random starts, and draws mutants from the
 RTL. Its ``rtl`` check compares the final netlist with the RTL register by
 register. The next states that its proof engine gives up on are compared over
-random runs instead. These are the Booth squares and parallel-prefix sums of
-the reduction and output units (133 of 6,196 register next states on the
-Release 1.2 netlist), and the record says so.
+random runs instead. On the synthesized netlist these were the Booth squares
+and parallel-prefix sums of the reduction and output units (133 of 6,196
+register next states), and in the Release 1.2 run 129 of 20,444 compare
+points, ``u_output.vmean_square`` among them.
 
 Two additions to the bench catch mutants that survived the earlier sign-off
 runs:

@@ -228,3 +228,57 @@ corner named. Area is the core.
      - 0 beyond the stock classes
      - 53,374
      - 2026-12-26-leaf-split.rst
+   * - spares and the RTL change, trial (six threads)
+     - ``560b564``
+     - ``make signoff``, stopped in sign-off: ``lvs`` (one short) and three
+       router markers in the margin under the south row
+     - +11.7 (flow's last ECO round)
+     - 0
+     - +6.9 (flow's last ECO round)
+     - 0 (15.95%)
+     - 3 router markers
+     - 53,374
+     - 2026-12-26-release-1-2.rst
+   * - release attempt with the tree's slew bar (eight threads)
+     - ``3008860``
+     - stopped in the ECO stage: detailed routing left one short in the
+       margin under the south row
+     - +4.9 (global route)
+     - 0
+     - +4.9 (global route)
+     - 0 (16.01%)
+     - 1 router marker
+     - 53,374
+     - 2026-12-26-release-1-2.rst
+   * - release attempt, M5 blocked in the margin (eight threads)
+     - ``77d4df4``
+     - stopped in the ECO stage: four shorts against the blockage
+     - -51.3 (global route)
+     - -147.3 (global route)
+     - +1.8 (global route)
+     - 0 (15.99%)
+     - 4 router markers
+     - 53,374
+     - 2026-12-26-release-1-2.rst
+   * - release attempt, M2 to M6 blocked in the margin (eight threads)
+     - ``2cbeffb``
+     - stopped in the ECO stage: two spacing faults between the blockage
+       and the lowest M4 pins of the queue and sums macros
+     - +5.6 (global route)
+     - 0
+     - +4.7 (global route)
+     - 0 (16.01%)
+     - 2 router markers
+     - 53,374
+     - 2026-12-26-release-1-2.rst
+   * - release run of Release 1.2 (eight threads)
+     - ``487c1b0``
+     - clean ``make signoff``: SIGNOFF PASS; ``check-four-state`` and
+       ``check-clock-slew`` fail, so not signed off
+     - +24.1 (extracted)
+     - 0
+     - +8.6 (FF)
+     - 0 (16.13%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-26-release-1-2.rst

@@ -6,82 +6,138 @@ bin, finds each point's neighbours in a 33-entry window with eight comparator
 lanes, grows clusters breadth-first and sends one 128-bit record per cluster
 (centroid, mean and spread of velocity, count) and a trailer. It is one flat
 hard macro, `ascidian`, in ASAP7 on a seven-layer stack (signals on M2 to M7)
-at 800 MHz, with 21 SRAM macros.
+at 800 MHz, with 21 SRAM macros and 66 clusters of spare cells.
 
-![Routed ascidian](runs/layout.png)
+![Placement of ascidian by unit](runs/placement.png)
 
-The routed layout of the release run (commit `59d55d7`): the raw-store and
-histogram macros along the north edge, 2.16 um below it, the sorted store
-along the south edge, the label, queue and sums macros in staggered pairs at
-the east end, the standard cells in the middle band and the keep-out in the
-northeast corner. Drawn from the GDS by `flow/lib/picture.py`.
+The placement of the release run (commit `487c1b0`), drawn by
+`make pictures`: the raw-store and histogram macros along the north edge, the
+sorted store along the south edge, the label, queue and sums macros in
+staggered pairs at the east end, the cells coloured by unit in the middle
+band, the spare clusters outlined, and the keep-out in the northeast corner.
+`runs/` also holds the grid on M5 to M7 (`grid.png`), the static IR drop of
+each rail (`ir_VDD.png`, `ir_VSS.png`) and the global-route congestion
+(`congestion.png`), all from the same run.
 
-The block is signed off. The release run, one clean `make signoff` of commit
-`59d55d7` at eight threads, ended `SIGNOFF PASS ascidian`, every own check
-passed, and `signoff run signoff/ascidian.toml --release` on the same build
-passed too (Release 1.1). The RTL is frozen (specification, section RTL
-freeze).
+The block is not signed off at Release 1.2. Its release run, one clean
+`make signoff` of commit `487c1b0` at eight threads, ended
+`SIGNOFF PASS ascidian: 28 passed`, and 10 of the 12 own checks passed. Two
+failed, and both stand in `signoff/pending`: the four-state simulation of the
+final netlist reads `scan_out[7]` unknown after reset, and one input of the
+clock tree's own cells reads 117.2 ps at SS against the new 100 ps bar (see
+What is open). `signoff run --release` was not run on that build. Release 1.1
+(commit `59d55d7`) stays the signed-off release. The RTL is frozen
+(specification, section RTL freeze).
 
 ## Targets and results
 
-Every figure comes from the release run unless the row names another:
-`make signoff SIGNOFF_ARGS=--record` at eight threads in a clean clone of
-`59d55d7`, with `build/` empty, in one go (run record
-`runs/2026-12-26-leaf-split.rst`).
+Every figure comes from the release run of Release 1.2 unless the row names
+another: `make signoff SIGNOFF_ARGS=--record` at eight threads in a clean
+clone of `487c1b0`, with `build/` empty, in one go (run record
+`runs/2026-12-26-release-1-2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: release run; worst frame: bench of the first pass, RTL unchanged since |
-| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +10.2 ps (`u_expander.decide_position[2]_reg` to `prefetch_mask[12]_reg`) | release run |
-| hold at SS and FF, both modes | >= 0 | +9.6 ps at SS, +9.5 ps at FF, the same in shift mode | release run |
-| slew and capacitance | 320 ps, Liberty limits | worst slew 287.0 ps (SS), worst load 17.8 of 23.04 fF (FF) | release run |
+| frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: release run; worst frame: bench of the first pass, whose worst-frame run passes its budget check in the release run |
+| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +24.1 ps (`u_reduction.lane_y[56]_reg` to `group_y[17]_reg`) | release run |
+| hold at SS and FF, both modes | >= 0 | +20.2 ps at SS, +8.6 ps at FF, the same in shift mode | release run |
+| slew and capacitance | 320 ps, Liberty limits | worst slew 286.6 ps (SS), worst load 9.9 of 23.04 fF (FF) | release run |
 | port buffers | one on every port | every port | release run |
-| outline | about 1.8:1, long side east-west | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787 | release run |
-| utilization | 46% at the floorplan | 45.75% at the floorplan, 47.7% routed | release run |
-| static IR drop at the workload's power | 3% a rail | 2.45% VDD (15.5 mV), 2.55% VSS (16.1 mV), worst at the label pair | release run |
+| outline | about 1.8:1, long side east-west, frozen | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787, constants of the flow | release run |
+| utilization | 46% at the floorplan | 45.82% at the floorplan, 47.9% routed | release run |
+| static IR drop at the workload's power | 3% a rail | 2.45% VDD (15.5 mV), 2.56% VSS (16.1 mV), worst at the label pair | release run |
 | M6 / M7 tracks taken by the grid | 20% / 30% | 18.4% / 29.8% | release run |
-| signal and supply layers | M7 at most | no shape above M7 in the GDS | release run |
+| signal and supply layers | M7 at most, the kit's layer map | no shape above M7, every layer in the map (`check-gds-layers`) | release run |
+| monitor keep-out | no shape on any layer | no shape in the GDS, fill included (`check-gds-keepout`) | release run |
 | DRC and routing | no class beyond a stock block's, no marker | 0 deck violations beyond the stock classes, 0 router markers, no open net | release run |
-| clock-pin slew at TT | 60 ps | 43.4 ps at the worst register pin, SRAM clock pins 29.2 to 31.6 ps | release run |
-| port-register skew | 5% of the period | 36.4 ps of 62.5 ps at SS | release run |
-| SRAM clock lead | 60 ps +-15 at SS, 5 to 45 ps at FF (specification, Clock tree) | 48.8 to 66.4 ps at SS, 17.3 to 37.8 ps at FF (`check-sram-lead`) | release run |
-| SLVT share | 28% of instances | 0.1% (61 cells) | release run |
-| instances | about 50,000 | 61,530: 51,858 synthesized cells, 187 ties, 3,969 taps, 632 clock tree, 1,463 hold buffers, 3,218 repair buffers, 182 port buffers, 21 macros | release run |
-| hold buffers | | 1,463 (first pass 8,151) | release run |
+| clock-pin slew at TT | 60 ps | 56.1 ps at the worst register pin | release run |
+| slew at the clock tree's own cells | 100 ps at every corner (specification, Clock tree) | **117.2 ps at SS** at `gate_delay_2/A`, every other input within the bar | release run; missed |
+| register skew on `clk` | 160 ps at SS (specification, Clock tree, Skew) | 132.3 ps at SS, 100.8 ps at FF; 78.2 ps at most inside one gated subtree (`make clock-report`) | release run |
+| port-register skew | 5% of the period | 36.7 ps of 62.5 ps at SS | release run |
+| SRAM clock lead | 60 ps +-15 at SS, 5 to 75 ps at FF (specification, Clock tree) | 50.4 to 74.0 ps at SS, 42.2 to 52.9 ps at FF (`check-sram-lead`) | release run |
+| SLVT share | 28% of instances | 0.4% (211 cells) | release run |
+| instances | about 50,000 | 62,566: 52,210 synthesized cells, 187 ties, 3,969 taps, 630 clock tree, 1,412 hold buffers, 3,162 repair buffers, 183 port buffers, 792 spare cells, 21 macros | release run |
+| spare cells | 1 to 2% of the instances, pitch at most 25 um | 792 (1.3%) in 66 clusters, tiles of 23.76 x 24.69 um, every register within 17.6 um of one | release run |
 | power on the workload | | 151 mW (144 mW of it the SRAMs' typical view) | release run |
-| bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants, the survivor closed by proofs | release run; proofs: `make proofs` |
+| control outputs after reset | known (four-state simulation) | **`scan_out[7]` unknown** on the final netlist, known on the RTL | release run; missed |
+| bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants, the survivor closed by proofs; `rtl` proves 6,124 of 6,253 register next states and compares the rest over 64 random runs | release run; proofs: `make proofs` |
 
 Power, IR drop and every figure through an SRAM rest on the macros'
 typical-only Liberty models and are estimates.
 
 ## What is open
 
+- `check-four-state` fails on the final netlist of Release 1.2: `scan_out[7]`
+  is unknown in every checked cycle after both resets. The stitcher ended the
+  ring chain on `u_config_ring.held[34]_reg`, which its reset analysis counts
+  as set but which loads only when a threshold transfer launches; in Release
+  1.1 the chain ended on `rst_ring_reg`. Why the transfer leaves it unknown in
+  that simulation was not traced. The tail must be a flop that the reset
+  itself sets.
+- `check-clock-slew` fails on one pin: `gate_delay_2/A`, the balance buffer
+  at the expander's clock gate, reads 117.2 ps at SS (bar 100 ps). Its feed
+  reaches the gate across the label pair, 73 um with no row between, where
+  the far-load step can place no buffer. The gate's feed must come from a
+  branch east of the pair.
+- Both were first attempts, found in the release run, and stand in
+  `signoff/pending` with these figures. The rest of Release 1.2 (spares,
+  frozen outline, GDS checks, `rtl` without a retimed entry, ECO trial)
+  is in that run.
 - The raw-store bank 6 write-enable mutant survives the bench (29 of 30; the
   bar is 26). `make proofs` shows that no port can see it (specification,
   section Verification), with three links between the proofs argued there
   rather than checked by a tool.
-- The keep-out in the GDS was inspected once and is not held by a check
-  (integration notes, section What the views were checked against).
+- `signoff run --release` was not run on the Release 1.2 build, since its own
+  checks had already failed.
 
 ## Releases
 
-Release 1.1 is commit `59d55d7`, the commit of the release run. It contains
-the RTL and its testbench, the constraints of both modes, the flow with the
-technology setup script `flow/setup.tcl`, the sign-off configuration and the
-documents. `make signoff` builds from it the hand-off views in `build/views/`:
-the GDS with fill, the abstract LEF for the seven-layer stack, late and early
-Liberty models at SS and FF, the netlist with and without supply pins, SPEF at
-both corners and the SDC of each mode. The integration notes
-(`doc/integration.rst`) give the pins, supplies, keep-out, clocks, port
+Release 1.2 is commit `487c1b0`, the commit of the release run.
+Its release run ended SIGNOFF PASS, but two own checks failed, so it is not a
+signed-off release.
+It changes the base layers of Release 1.1:
+
+- 66 spare clusters (792 cells: inverters, NAND, NOR, AOI, OAI, XNOR, a buffer
+  and a scan flop each, with a tie) on a grid of 23.76 x 24.69 um tiles, added
+  after global placement, fixed and kept from sizing, buffering and removal
+  (specification, section Spare cells);
+- the outline as constants of the flow: die 313.20 x 177.12 um, and the
+  floorplan stops when the netlist no longer gives 46% +- 1% in it;
+- bit 63 of the expander's `eligible` mask held as the constant 1 in the RTL,
+  so that sign-off's `rtl` check needs no retimed entry (specification,
+  section RTL freeze);
+- a 100 ps bar at every input of the clock tree's own cells, met by an SRAM
+  branch root between the macro rows and a step that splits far loads, and the
+  SRAM lead at FF accepted from 5 to 75 ps (specification, section Clock
+  tree);
+- the margin under the south SRAM row blocked for signals;
+- the GDS streamed without the placement blockages, so that it holds only
+  layers of the kit's map, with own checks of the keep-out and of the layers.
+
+The outline, the macro places, the pins and the port budgets are those of
+Release 1.1. The next metal-only change starts from the routed database that
+`make signoff` of `487c1b0` rebuilds at eight threads
+(`build/flow/final/ascidian.odb`, written by the final stage from
+`build/flow/ascidian/11_eco.odb`), with the flow of that commit, the ECO stage
+`eco/spare_patch.tcl` and `eco/spare_route.tcl` (`make eco-trial` runs it on a
+throwaway patch) and the sign-off configuration `signoff/eco_trial.toml` as
+the model of its own.
+
+Release 1.1 is commit `59d55d7` and remains the signed-off release. Its release
+run ended SIGNOFF PASS with every own check passing, and
+`signoff run signoff/ascidian.toml --release` passed on the same build.
+
+`make signoff` builds from a release commit the hand-off views in
+`build/views/`: the GDS with fill, the abstract LEF for the seven-layer stack,
+late and early Liberty models at SS and FF, the netlist with and without
+supply pins, SPEF at both corners and the SDC of each mode. The integration
+notes (`doc/integration.rst`) give the pins, supplies, keep-out, clocks, port
 timing, resets and ring protocol with the figures of these views, and say what
 each view was checked against.
 
 Release 1.0 (commit `6b588b7`) also ended SIGNOFF PASS, but 9 of its SRAM
-clock pins missed the 60 ps bar at TT (up to 89.0 ps). `signoff` reads the
-slew at the register clock pins, and the own `check-clock-slew` also at the
-macro clock pins. Release 1.1 replaces it. The outline and the port budgets
-are the same. The west pin band differs, the north SRAM row stands 2.16 um
-lower, and the port timing differs by a few ps.
+clock pins missed the 60 ps bar at TT (up to 89.0 ps). Release 1.1 (commit
+`59d55d7`) replaced it, with the same outline and port budgets.
 
 ## Layout of the repository
 
@@ -93,9 +149,10 @@ lower, and the port timing differs by a few ps.
 | `tb/` | top-level testbench; `tb/models/` holds corrected macro and clock-gate models for our own simulations |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/`, `Makefile` | Tcl flow for Yosys and OpenROAD, by stage, with the technology setup script `flow/setup.tcl` |
-| `checks/` | own checks for what `signoff` does not measure, and checks of the hand-off views |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
-| `runs/` | table of runs and their records |
+| `checks/` | own checks for what `signoff` does not measure, checks of the hand-off views, and the clock tree report |
+| `eco/` | ECO stage for metal-only changes on the spares, with a throwaway trial patch |
+| `signoff/` | sign-off configuration, the locked limits, the open items and the ECO trial's configuration |
+| `runs/` | table of runs, their records and the review pictures of the release run |
 
 ## Tools
 
@@ -115,23 +172,29 @@ It runs `signoff run signoff/ascidian.toml --only lock,design,bench,coverage,mut
 the model's own checks, the flow through detailed placement with its timing,
 floorplan and constraint checks (each seen to fail on a corrupted input), and
 `signoff run --early` on the placed database. It passed on a clean clone of
-`a381da5` with an empty HOME in 681 s at four threads; the later commits
-change documents, records and `signoff/pending` only.
+`02cd8c2` with an empty HOME in 14 min 16 s at four threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, with the ECO
 stage on extracted parasitics (two rounds, each rerouting only the nets that
 it changed), writes the hand-off views, runs the complete
 `signoff run signoff/ascidian.toml` and then the own checks in `checks/`
-(four-state simulation, scan flush, layers in the GDS, grid tracks, SLVT share,
-instance count, clock-tree slew, SRAM clock lead, floorplan of the routed
-layout, hand-off views, proofs). In the release run the stages took 81
-minutes to the views at eight threads, the sign-off 17 minutes and the own
-checks about 12. `make views` writes
-the hand-off views into `build/views/` (GDS, abstract LEF, late and early
-Liberty at SS and FF, netlists with and without supplies, SPEF, SDC); the
-integration notes say how they were checked. Stages rerun when the content of
-an input changes, and the thread count (`THREADS`, default 8) is no part of a
-stage's key.
+(four-state simulation, scan flush, layers in the GDS, keep-out in the GDS,
+grid tracks, SLVT share, instance count with the spares, clock-tree slew,
+SRAM clock lead, floorplan of the routed layout, hand-off views, proofs).
+In the release run of Release 1.2 the stages took 71 minutes to the views at
+eight threads and the sign-off 17 minutes. `make views` writes the hand-off views into `build/views/` (GDS,
+abstract LEF, late and early Liberty at SS and FF, netlists with and without
+supplies, SPEF, SDC); the integration notes say how they were checked. Stages
+rerun when the content of an input changes, and the thread count (`THREADS`,
+default 8) is no part of a stage's key. `make check-selftest` shows each own
+check failing on a derived faulty input (35 of 35 cases and 4 of 4 floorplan
+cases as expected on a build with the spares).
+
+After a build, `make clock-report` tabulates the insertion delay and skew per
+clock and clock gate at SS and FF, `make pictures` draws the review pictures
+into `build/pictures/`, and `make eco-trial` maps the throwaway patch of
+`eco/trial/patch.tcl` onto the spares of a scratch copy of the routed
+database and routes it on metal alone, for `signoff/eco_trial.toml`.
 
 The level is flat, so timing across levels does not apply: every path is
 timed in the one level, and the whole IR budget is this level's.
