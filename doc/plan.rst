@@ -183,10 +183,10 @@ Neighbours and core points
 
 Two points at sorted positions p and q are neighbours when all three hold:
 
-- 1 <= |p - q| <= 16;
+- 1 <= ``|p - q|`` <= 16;
 - (xp - xq)^2 + (yp - yq)^2 <= ``eps2``, where the differences are exact
   17-bit values, each square is 32 bits and the sum is 33 bits;
-- |vp - vq| <= ``vmax``, with the exact 13-bit difference.
+- ``|vp - vq|`` <= ``vmax``, with the exact 13-bit difference.
 
 The relation is symmetric and each point has at most 32 neighbours. A point is
 a core point when its neighbour count plus one is at least ``min_pts``. With
@@ -524,6 +524,12 @@ Clocks, resets and modes
   cross back the same way. These are the only crossings.
 - Full scan, with eight chains, one clock domain a chain. The scan ports are in
   the RTL, with ``scan_out`` tied low until the chains are stitched.
+- Each chain ends on a flop that the reset sets, so that ``scan_out`` is known
+  in ``func`` mode after reset. A chain that holds a reset register
+  (``rst_reg`` or ``rst_ring_reg``) ends on it. The ring flops that the reset clears or loads from the reset
+  values can still be unknown in a four-state simulation after reset, because
+  the threshold handshake stays unknown there when the core reset ends before
+  the ring reset has cleared the request.
 
 Reset lengths and effects
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,6 +642,15 @@ its own small tree behind the ring's clock gate.
   netlist has three such leaves, one of the expander and two of the
   reduction, and a CTS delay buffer of the root whose two clock gate loads
   straddle a macro, which keeps its wire since no leaf of that depth is near.
+- Clock gates off the rows. The tree builder moves each clock gate to the
+  middle of its registers. The expander's registers lie on both sides of the
+  label pair (717 west, 457 east), so its gate landed in the channel between
+  the two macros, where no row lies, and the legalizer took the gate and its
+  root buffer across the pair to the east. Its feed then crossed the pair
+  without a row between (the 117 ps pin of the Release 1.2 run). A gate that
+  the builder leaves off the rows now goes back to its placed location, beside
+  its enable logic, and the buffers it drives that are off the rows too are
+  placed beside it.
 - Gated subtrees. After the tree, the mean arrival of each gate's registers is
   compared with the latest subtree, and an early subtree gets delay buffers at
   its gate's clock input, one per 28 ps at SS. This keeps the skew between

@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held back from the tree"
 
+# CLOCK GATE PLACES
+set gate_places {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { dict set gate_places $inst [$inst getLocation] }
+}
+
 # TREE
 # Large buffers drive the trunk, and the sink clusters are kept small, so that
 # the leaf buffers can be smaller and every clock pin sees a short wire.
@@ -31,6 +37,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 split_leaves_at_macros
+
+# CLOCK GATES OFF THE ROWS
+# The tree builder moves each clock gate to the middle of its registers. For
+# the expander, whose registers lie on both sides of the label pair, that is
+# the channel between the two macros, where no row lies, and the legalizer then
+# takes the gate and its root buffer across the pair, away from its feed and
+# its enable. Such a gate goes back to its placed location, and the buffers
+# that it drives and that stand off the rows too go beside it.
+restore_gates_off_rows $gate_places
 
 # PROPAGATED CLOCKS
 # Port delays now count from the mean register arrival. The scan enable is left

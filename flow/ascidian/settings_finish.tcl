@@ -2,6 +2,7 @@
 set core_chains 7                ;# chains 0 to 6 on clk, chain 7 on clk_ring
 set chain_band 5.4               ;# row band of the serpentine, in um
 set scan_out_buffer BUFx4_ASAP7_75t_L
+set reset_registers {rst_reg rst_ring_reg}
 set synchronisers {u_rst_sync u_rst_ring_sync u_config_ring.u_request_sync u_config_ring.u_acknowledge_sync u_config_ring.u_core_ready_sync}
 
 # CLOCK TREE

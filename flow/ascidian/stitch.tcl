@@ -241,10 +241,26 @@ puts "stitch: [dict size $reset_level] scan flops are set by the resets"
 # that scan_out is known in functional mode from the end of reset. The chains
 # keep their flops, and with them their lengths. A spare flop is never a tail,
 # since a later change that uses it gives it a D that the reset may not set.
+# A chain that holds a reset register ends on it. The analysis above holds both
+# resets at once, but when the core reset ends before the ring reset has
+# cleared the request, the threshold handshake stays unknown in a four-state
+# simulation, and so do ring flops that the analysis counts as set. A reset
+# register depends on its own reset port only.
+set reset_register_insts {}
+foreach name $reset_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "stitch: no reset register $name" }
+    lappend reset_register_insts $inst
+}
 dict for {chain flops} $chains {
     lassign [centre [lindex $flops end]] end_x end_y
+    set candidates {}
+    foreach flop $reset_register_insts {
+        if {$flop in $flops} { lappend candidates $flop }
+    }
+    if {![llength $candidates]} { set candidates $flops }
     set tail ""
-    foreach flop $flops {
+    foreach flop $candidates {
         if {![dict exists $reset_level $flop] || $flop in $synchroniser_flops} continue
         if {[string match spare_* [$flop getName]]} continue
         lassign [centre $flop] x y

@@ -256,6 +256,36 @@ proc nearest_row_point {x y} {
     return $point
 }
 
+proc on_row {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+proc restore_gates_off_rows {gate_places} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    dict for {gate place} $gate_places {
+        lassign [$gate getLocation] x y
+        if {[on_row $x $y]} continue
+        lassign $place placed_x placed_y
+        $gate setLocation $placed_x $placed_y
+        puts [format "%s: %s left off the rows at (%.1f, %.1f), back at (%.1f, %.1f)" $::stage_label [$gate getName] \
+            [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$placed_x / $dbu}] [expr {$placed_y / $dbu}]]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set buffer [$iterm getInst]
+            if {![is_buffer $buffer]} continue
+            lassign [$buffer getLocation] x y
+            if {[on_row $x $y]} continue
+            lassign [nearest_row_point $placed_x $placed_y] x y
+            $buffer setLocation $x $y
+            puts [format "%s: %s placed beside it" $::stage_label [$buffer getName]]
+        }
+    }
+}
+
 proc pin_slew {iterm} {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq ""} { return 0.0 }
