@@ -475,7 +475,7 @@ routing, timing or the grid, and against the flow steps that touch its cells.
 Rows 41 and 42 stopped the first trial runs of the plan at detailed
 placement, and row 43 was found by reading the stitcher. All three were fixed
 before the release run. The measured figures
-are from the release run (``487c1b0``) unless a row names another.
+are from the release run (``3ee5438``) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,7 @@ are from the release run (``487c1b0``) unless a row names another.
        cluster at the legal place nearest its centre, and the legalizer
        spreads the displaced cells. Setup after placement repair and in
        sign-off is compared with Release 1.1 in the run record.
-     - sign-off ``slack`` (setup +24.1 ps at SS, hold +8.6 ps at FF)
+     - sign-off ``slack`` (setup +8.7 ps at SS, hold +8.0 ps at FF)
    * - 45
      - minor
      - Each tie net reaches 21 inputs within 5 um on M1 and M2, and each
@@ -528,7 +528,7 @@ are from the release run (``487c1b0``) unless a row names another.
        demand on the lower layers.
      - Accepted. 66 clusters add about 1,400 pin connections to about
        200,000.
-     - global route overflow (none, 16.13% of the capacity used) and the router's markers
+     - global route overflow (none, 16.10% of the capacity used) and the router's markers
        (0 after detailed routing and after each ECO round) in the release run; ``make pictures`` congestion map
    * - 46
      - minor
@@ -543,7 +543,7 @@ are from the release run (``487c1b0``) unless a row names another.
      - The spares draw current where no logic needs it.
      - Accepted. Their inputs are tied, so only the 66 flops switch, with
        their clock.
-     - sign-off ``ir`` (2.45% on VDD, 2.56% on VSS)
+     - sign-off ``ir`` (2.45% on VDD, 2.55% on VSS)
    * - 48
      - minor
      - A spare flop hangs on the clock gate of its nearest register, which
@@ -570,7 +570,8 @@ Review of Release 1.2
 ---------------------
 
 The items of Release 1.2 beside the spares, each with the run that covers
-it. Unless a row names another, the run is the release run (``487c1b0``).
+it. Unless a row names another, the run is the release run (``3ee5438``).
+Rows 61 to 63 were found in the first release run (``487c1b0``).
 
 .. list-table::
    :header-rows: 1
@@ -609,15 +610,15 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
      - The specification states the skew the tree is built for (section
        Clock tree, Skew): 160 ps globally at SS, 100 ps inside a subtree
        whose registers span more than 125 um, 25 ps inside the others.
-     - ``make clock-report`` on the release run (132.3 ps globally at SS,
-       78.2 ps at most inside a wide subtree, 22.7 ps inside the others)
+     - ``make clock-report`` on the release run (84.6 ps globally at SS,
+       78.6 ps at most inside a wide subtree, 19.6 ps inside the others)
    * - 54
      - moderate
      - Tree cell inputs had no bar. The SRAM branch's south row driver read
        162.7 ps at SS behind a 164 um root net.
      - Bar of 100 ps at every corner and mode, met by the branch root between
        the rows and the far-load step (specification, section Clock tree).
-     - ``check-clock-slew`` (missed on one pin: 117.2 ps at SS at ``gate_delay_2/A``, row 62)
+     - ``check-clock-slew`` (91.2 ps at SS at worst; in the first release run one pin read 117.2 ps, row 62)
    * - 55
      - minor
      - Row 40: a root delay buffer with two clock gate loads 173 um apart.
@@ -635,7 +636,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
        skipped. The first release attempt was stopped after its tree stage,
        and the tree stage rerun on its netlist gave 5 gate delay buffers and
        a mean of 467 ps.
-     - cts stage log of the release run (register mean 489.6 ps at SS after the tree stage, 15 gate delay buffers)
+     - cts stage log of the release run (register mean 470.2 ps at SS after the tree stage, 6 gate delay buffers)
    * - 57
      - moderate
      - With the shorter branch wires the SRAM lead at FF rose above the
@@ -644,7 +645,7 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
      - The FF window is 5 to 75 ps. A larger lead at FF costs only the hold
        of the read paths, which keep 111 ps at 75 ps (specification,
        section SRAM clock arrival). The SS window is unchanged.
-     - ``check-sram-lead`` (50.4 to 74.0 ps at SS, 42.2 to 52.9 ps at FF)
+     - ``check-sram-lead`` (47.8 to 70.5 ps at SS, 36.1 to 51.5 ps at FF)
    * - 58
      - moderate
      - Sign-off's ``rtl`` compared 447 register next states over random
@@ -683,16 +684,23 @@ it. Unless a row names another, the run is the release run (``487c1b0``).
      - router markers, sign-off ``routing`` and ``lvs`` (0 markers, ``routing`` and ``lvs`` pass)
    * - 62
      - moderate
-     - In the release run the expander gate's feed still crossed the label
-       pair, 73 um with no row between, where row 56's fix leaves it, and the
-       balance buffer at the gate read 117.2 ps at SS.
-     - Open. The gate's feed must come from a branch east of the pair.
-     - ``check-clock-slew`` (fails; ``signoff/pending``)
+     - In the first release run the expander gate's feed still crossed the
+       label pair, 73 um with no row between, where row 56's fix leaves it,
+       and the balance buffer at the gate read 117.2 ps at SS. The tree
+       builder had moved the gate into the channel between the two label
+       macros, and the legalizer took it east of the pair.
+     - A gate that the tree builder leaves off the rows goes back to its
+       placed location, beside its enable logic, with the buffers it drives
+       (``3ee5438``). The expander's gate stays west of the pair, and its
+       subtree's first level crosses the pair from a BUFx12.
+     - ``check-clock-slew`` (that crossing reads 73.1 ps at SS, the worst tree input 91.2 ps)
    * - 63
      - moderate
      - The stitcher ended the ring chain on ``u_config_ring.held[34]_reg``,
-       which its reset analysis counts as set but which loads only when a
-       threshold transfer launches. The four-state run of the final netlist
-       reads ``scan_out[7]`` unknown after reset.
-     - Open. The tail must be a flop that the reset itself sets.
-     - ``check-four-state`` (fails; ``signoff/pending``)
+       which its reset analysis counts as set, holding both resets at once.
+       In the four-state run the core reset ends first, the threshold
+       handshake stays unknown, and ``scan_out[7]`` reads unknown after
+       reset.
+     - A chain that holds a reset register ends on it (``3ee5438``): chain 0
+       on ``rst_reg`` and chain 7 on ``rst_ring_reg``.
+     - ``check-four-state`` and ``check-scan`` on the final netlist (pass)

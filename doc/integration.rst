@@ -11,7 +11,8 @@ monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
 that ``make views`` wrote from the routed layout of the release run of
-Release 1.2, one clean ``make signoff`` of commit ``487c1b0``.
+Release 1.2, one clean ``make signoff`` of commit ``3ee5438`` that ended
+SIGNOFF PASS with every own check passed.
 
 Views
 -----
@@ -76,9 +77,9 @@ Pins
 ----
 
 Signal pins are 0.084 um deep and 0.024 um wide, on the edge of the die.
-Positions are the pin centres in the layout of the release run. They have not
-moved since Release 1.1. The pins of the abstract and of the final DEF are the
-same shapes in the same places in both release runs.
+Positions are the pin centres in the final DEF of the release run, and the
+abstract carries the same shapes in the same places. The outline and the pins
+have not moved since Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,7 @@ grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
 the block 3% a rail. The release run dropped 2.45% (15.5 mV) on VDD and
-2.56% (16.1 mV) on VSS, worst under the label pair (2.45% and 2.55% in the
+2.55% (16.1 mV) on VSS, worst under the label pair (2.45% and 2.55% in the
 release run of Release 1.1, and 1.39% and 1.45% in that of Release 1.0, whose
 north margin pair also took the SRAM M5 straps). Both figures are estimates
 for the same reason as the power.
@@ -206,8 +207,8 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 373 to 529 ps
-     - 230 to 352 ps
+     - 356 to 484 ps
+     - 220 to 319 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
@@ -221,8 +222,8 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 478 ps (``clk``) and 189 ps
-(``clk_ring``) at SS, and 298 ps and 112 ps at FF, with the sign-off
+which the port budgets count from, was 459 ps (``clk``) and 189 ps
+(``clk_ring``) at SS, and 285 ps and 112 ps at FF, with the sign-off
 constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
 
@@ -241,76 +242,76 @@ spread from the earliest to the latest sink of a row.
      - skew at FF
    * - every register on ``clk``
      - 5985
-     - 478.5 ps
-     - 132.3 ps
-     - 297.7 ps
-     - 100.8 ps
+     - 458.8 ps
+     - 84.6 ps
+     - 285.2 ps
+     - 64.2 ps
    * - ``u_expander.gated_clk``
      - 1174
-     - 523.9 ps
-     - 45.4 ps
-     - 336.9 ps
-     - 42.0 ps
+     - 489.0 ps
+     - 33.3 ps
+     - 309.9 ps
+     - 32.6 ps
    * - ``u_reduction.gated_clk``
      - 1129
-     - 477.7 ps
-     - 70.9 ps
-     - 298.1 ps
-     - 56.6 ps
+     - 456.2 ps
+     - 77.1 ps
+     - 285.7 ps
+     - 61.3 ps
    * - ``u_output.gated_clk``
      - 417
-     - 455.9 ps
-     - 22.7 ps
-     - 281.0 ps
-     - 18.8 ps
+     - 427.4 ps
+     - 19.6 ps
+     - 266.7 ps
+     - 15.8 ps
    * - ``u_neighbour.gated_clk``
      - 396
-     - 457.9 ps
-     - 78.2 ps
-     - 280.7 ps
-     - 47.0 ps
+     - 462.6 ps
+     - 78.6 ps
+     - 283.7 ps
+     - 47.1 ps
    * - ``u_neighbour.g_lane[0:7].u_lane.gated_clk``, each
      - 292 to 296
-     - 456.9 to 472.4 ps
-     - 9.3 to 16.8 ps
-     - 279.3 to 292.7 ps
-     - 7.6 to 12.0 ps
+     - 445.2 to 463.9 ps
+     - 11.1 to 17.3 ps
+     - 274.5 to 283.0 ps
+     - 8.8 to 14.1 ps
    * - ``u_sorter.gated_clk``
      - 309
-     - 469.3 ps
-     - 16.6 ps
-     - 291.0 ps
-     - 18.5 ps
+     - 450.0 ps
+     - 16.7 ps
+     - 280.0 ps
+     - 18.8 ps
    * - ``u_ingest.gated_clk``
      - 151
-     - 454.8 ps
-     - 9.7 ps
-     - 279.6 ps
-     - 7.6 ps
+     - 461.8 ps
+     - 9.9 ps
+     - 283.8 ps
+     - 7.7 ps
    * - ``u_config_ring.core_gated_clk``
      - 54
-     - 456.1 ps
-     - 3.7 ps
-     - 280.4 ps
-     - 3.8 ps
+     - 463.3 ps
+     - 4.0 ps
+     - 284.5 ps
+     - 3.6 ps
    * - ungated registers on ``clk``
      - 5
-     - 444.8 ps
+     - 450.3 ps
      - 0.6 ps
-     - 270.0 ps
+     - 273.7 ps
      - 0.5 ps
    * - SRAM branch (macro clock pins)
      - 21
-     - 418.5 ps
-     - 23.6 ps
-     - 251.0 ps
-     - 10.7 ps
+     - 401.3 ps
+     - 22.7 ps
+     - 241.6 ps
+     - 15.4 ps
    * - every sink on ``clk_ring``
      - 174
-     - 189.3 ps
-     - 15.7 ps
-     - 111.8 ps
-     - 11.5 ps
+     - 189.2 ps
+     - 16.3 ps
+     - 111.7 ps
+     - 11.7 ps
 
 The tree is built for the skew that the specification allows (section Clock
 tree, Skew), with the SRAM branch ahead of the registers' mean by design
@@ -335,34 +336,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -293 to -215 ps
-     - 352 to 385 ps
-     - -194 to -136 ps
-     - 220 to 250 ps
+     - -254 to -195 ps
+     - 308 to 362 ps
+     - -179 to -129 ps
+     - 218 to 237 ps
    * - ``clu_ready``
-     - 178 ps
-     - 364 ps
-     - 76 ps
-     - 243 ps
+     - 200 ps
+     - 333 ps
+     - 82 ps
+     - 228 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 66 to 530 ps
-     - 9.6 to 51 ps
-     - 23 to 289 ps
-     - 20 to 34 ps
+     - 65 to 526 ps
+     - 10 to 45 ps
+     - 23 to 282 ps
+     - 21 to 30 ps
    * - ``scan_in[6:0]``
-     - -294 to -155 ps
-     - 280 to 394 ps
-     - -179 to -77 ps
-     - 159 to 245 ps
+     - -270 to -156 ps
+     - 278 to 371 ps
+     - -169 to -88 ps
+     - 167 to 233 ps
    * - ``scan_in[7]``
-     - -27 ps
-     - 97 ps
-     - -9.7 ps
-     - 53 ps
+     - -25 ps
+     - 96 ps
+     - -7.7 ps
+     - 51 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -314 ps, -65 ps
+     - -320 ps, -66 ps
      - not checked
-     - -201 ps, -46 ps
+     - -205 ps, -47 ps
      - not checked
 
 .. list-table::
@@ -372,20 +373,20 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 697 to 815 ps
-     - 408 to 467 ps
+     - 700 to 819 ps
+     - 410 to 470 ps
    * - ``clu_*`` outputs
-     - 513 to 629 ps
-     - 311 to 380 ps
+     - 482 to 596 ps
+     - 297 to 363 ps
    * - ``ring_out``
      - 342 to 402 ps
      - 199 to 233 ps
    * - ``scan_out[6:0]``
-     - 551 to 802 ps
-     - 338 to 497 ps
+     - 540 to 775 ps
+     - 330 to 482 ps
    * - ``scan_out[7]``
-     - 282 to 330 ps
-     - 178 to 205 ps
+     - 269 to 304 ps
+     - 171 to 194 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
 long wires from their last flops.
@@ -502,7 +503,7 @@ expected).
        once at 30 fF on the outputs (between two points of the tables); the
        model is read in OpenSTA with its early library
      - pass at SS and FF: every timed port within 0.05 ps at 5 fF and
-       within 1.1 ps at 30 fF, against a tolerance of 5 ps; fails on a model
+       within 0.9 ps at 30 fF, against a tolerance of 5 ps; fails on a model
        with the ``det_data`` setup 20 ps short, on the late model read as the
        early one, on the FF model given as SS and on a truncated model
    * - GDS layers (``check-gds-layers`` on ``build/views``)

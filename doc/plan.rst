@@ -647,10 +647,10 @@ its own small tree behind the ring's clock gate.
   label pair (717 west, 457 east), so its gate landed in the channel between
   the two macros, where no row lies, and the legalizer took the gate and its
   root buffer across the pair to the east. Its feed then crossed the pair
-  without a row between (the 117 ps pin of the Release 1.2 run). A gate that
-  the builder leaves off the rows now goes back to its placed location, beside
-  its enable logic, and the buffers it drives that are off the rows too are
-  placed beside it.
+  without a row between, and read 117 ps at SS in the first release run of
+  Release 1.2. A gate that the builder leaves off the rows now goes back to
+  its placed location, beside its enable logic, and the buffers it drives
+  that are off the rows too are placed beside it.
 - Gated subtrees. After the tree, the mean arrival of each gate's registers is
   compared with the latest subtree, and an early subtree gets delay buffers at
   its gate's clock input, one per 28 ps at SS. This keeps the skew between
@@ -707,11 +707,12 @@ The spread follows placement and depth. In the Release 1.1 run it was
 subtree, whose registers span 307 um, 88.4 ps inside the expander's, and 3 to
 23 ps in the other subtrees. The expander's west registers sat behind two long
 branch wires, and the worst setup path ran from one of them (arriving at
-536 ps) to a register near the gate (468 ps). In the Release 1.2 run, with
-the far-load step, it is 132.3 ps at SS and 100.8 ps at FF, 78.2 ps inside
-the neighbour engine's own subtree (136 um across, its registers 13 to 15
-levels deep), 70.9 ps in the reduction's, 45.4 ps in the
-expander's, and 3.7 to 22.7 ps in the subtrees under 125 um.
+536 ps) to a register near the gate (468 ps). In the release run of Release
+1.2, with the far-load step and the expander's gate back beside its enable
+logic, it is 84.6 ps at SS and 64.2 ps at FF, 78.6 ps inside the neighbour
+engine's own subtree (136 um across, its registers 13 to 15 levels deep),
+77.1 ps in the reduction's, 33.3 ps in the expander's, and 4.0 to 19.6 ps in
+the subtrees under 125 um.
 
 We do not build for less. A tighter figure would need the gated subtrees
 balanced again on the extracted layout, as the SRAM branch is trimmed, and
@@ -921,7 +922,7 @@ RTL. Its ``rtl`` check compares the final netlist with the RTL register by
 register. The next states that its proof engine gives up on are compared over
 random runs instead. On the synthesized netlist these were the Booth squares
 and parallel-prefix sums of the reduction and output units (133 of 6,196
-register next states), and in the Release 1.2 run 129 of 20,444 compare
+register next states), and in both release runs of Release 1.2 129 of 20,444 compare
 points, ``u_output.vmean_square`` among them.
 
 Two additions to the bench catch mutants that survived the earlier sign-off

@@ -19,12 +19,12 @@ grid already gave ``add_pdn_connect`` a cut pitch of 0.078 um. Before routing,
 the deck's M5 to M7 and V4 to V6 rules were run with KLayout on the grid alone
 (``3_pdn`` streamed to GDS):
 
-==========================  ==============  ====================  ===========
-grid                        ``V6.S.1-2-3``  ``M5.W.2`` (max 0.48)  others
-==========================  ==============  ====================  ===========
-SRAM M5 0.984 um at 2.16    0               308                   stock only
-SRAM M5 0.408 um at 1.08    0               0                     stock only
-==========================  ==============  ====================  ===========
+========================  ==============  =====================  ==========
+grid                      ``V6.S.1-2-3``  ``M5.W.2`` (max 0.48)  others
+========================  ==============  =====================  ==========
+SRAM M5 0.984 um at 2.16  0               308                    stock only
+SRAM M5 0.408 um at 1.08  0               0                      stock only
+========================  ==============  =====================  ==========
 
 ``M5.W.2`` counts as a stock class at sign-off (the first pass had 7,724 such
 markers and passed it), but the 0.984 um straps break the deck's rule, so the

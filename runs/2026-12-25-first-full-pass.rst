@@ -48,32 +48,32 @@ pending list:
 
 The table gives the first run's verdicts.
 
-==================  ========  ===============================================================
-check               verdict   figures and tool lines
-==================  ========  ===============================================================
-lock                pass
-design, bench       pass      12 runs; bench_frame_cycles 14,479
-coverage            pass      100% lines, 98.9% branches
-mutants             pass      28 of 30, 19 of 20 in control logic
-gatesim             pass      every run on both netlists, three random starts and all ones
-size, equiv         pass      53,510 synthesized cells; final netlist equal to synthesis
-rtl                 fail      ``217 of 6196 registers' next states differ from the RTL``
-structure           fail      ``37 constant outputs not listed``: ``clu_data[39:3]``
-crossings, sdc      fail      entries named nets the flow renamed; scan ports had no budget
-placement, macros   pass      utilisation 49.0%, 65,916 cells, 8,474 um2
-grid, lvs           pass
-routing             fail      one M3 spacing marker, VSS to net12244 at (93.285, 72.924)
-power               pass      152 mW on ``test=workload`` at SS
-ir                  fail      ``3.954 % (at most 3), 24.9 mV at u_queue_ram.u_macro``
-drc                 fail      ``53411 of 'Min. spacing between V6 : 45nm'``
-corners, parasitics pass
-slack               fail      setup +4.7 ps (func SS); hold -14.5 ps at FF, 17 SRAM inputs
-clocks              fail      slew 77.6 ps at TT on one clock pin (limit 60); port skew 60 of 62.5 ps
-electrical          fail      12 pins over 320 ps slew (worst 355 ps); 6 inputs without a buffer
-constrained         pass
-exceptions, goals   pass      18 exceptions with reasons; frame cycles 14,479 of 24,576
-record              error     ``runs/signoff.csv has no row for ascidian``
-==================  ========  ===============================================================
+===================  =======  =======================================================================
+check                verdict  figures and tool lines
+===================  =======  =======================================================================
+lock                 pass
+design, bench        pass     12 runs; bench_frame_cycles 14,479
+coverage             pass     100% lines, 98.9% branches
+mutants              pass     28 of 30, 19 of 20 in control logic
+gatesim              pass     every run on both netlists, three random starts and all ones
+size, equiv          pass     53,510 synthesized cells; final netlist equal to synthesis
+rtl                  fail     ``217 of 6196 registers' next states differ from the RTL``
+structure            fail     ``37 constant outputs not listed``: ``clu_data[39:3]``
+crossings, sdc       fail     entries named nets the flow renamed; scan ports had no budget
+placement, macros    pass     utilisation 49.0%, 65,916 cells, 8,474 um2
+grid, lvs            pass
+routing              fail     one M3 spacing marker, VSS to net12244 at (93.285, 72.924)
+power                pass     152 mW on ``test=workload`` at SS
+ir                   fail     ``3.954 % (at most 3), 24.9 mV at u_queue_ram.u_macro``
+drc                  fail     ``53411 of 'Min. spacing between V6 : 45nm'``
+corners, parasitics  pass
+slack                fail     setup +4.7 ps (func SS); hold -14.5 ps at FF, 17 SRAM inputs
+clocks               fail     slew 77.6 ps at TT on one clock pin (limit 60); port skew 60 of 62.5 ps
+electrical           fail     12 pins over 320 ps slew (worst 355 ps); 6 inputs without a buffer
+constrained          pass
+exceptions, goals    pass     18 exceptions with reasons; frame cycles 14,479 of 24,576
+record               error    ``runs/signoff.csv has no row for ascidian``
+===================  =======  =======================================================================
 
 Own checks: the scan flush (all eight chains), the GDS layer check (no shape
 above M7), grid track use (M6 9.6%, M7 29.5%), SLVT share (0.6%) and the

@@ -111,22 +111,22 @@ clock driver and routed its one net::
    SIGNOFF PASS ascidian: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
-========================================  ===============  ===============  ===============
-figure                                    first pass       closure run      release run
-========================================  ===============  ===============  ===============
-setup WNS at SS (extracted)               +4.7 ps          -52.6 ps         +13.0 ps
-hold WNS at SS / FF                       -14.5 ps at FF   -14.6 ps at FF   +5.5 / +9.3 ps
-slew over 320 ps                          12 pins          8 pins           0 (worst 287.8)
-IR drop VDD / VSS                         3.95% / 3.78%    1.39% / 1.45%    1.39% / 1.45%
-V6 spacing markers                        53,411           0                0
-router markers / open nets                1 / 0            0 / 0            0 / 0
-clock-pin slew at TT (registers)          77.6 ps          43.7 ps          42.4 ps
-port-register skew at SS                  60.0 ps          27.6 ps          27.1 ps
-SRAM clock lead at SS (extracted)         not designed     44.5 to 78.6 *  45.6 to 71.8
-hold buffers                              8,151            1,223            1,293
-instances with taps and macros            69,922           61,321           61,392
-power on the workload                     152 mW           151 mW           151 mW
-========================================  ===============  ===============  ===============
+=================================  ==============  ==============  ===============
+figure                             first pass      closure run     release run
+=================================  ==============  ==============  ===============
+setup WNS at SS (extracted)        +4.7 ps         -52.6 ps        +13.0 ps
+hold WNS at SS / FF                -14.5 ps at FF  -14.6 ps at FF  +5.5 / +9.3 ps
+slew over 320 ps                   12 pins         8 pins          0 (worst 287.8)
+IR drop VDD / VSS                  3.95% / 3.78%   1.39% / 1.45%   1.39% / 1.45%
+V6 spacing markers                 53,411          0               0
+router markers / open nets         1 / 0           0 / 0           0 / 0
+clock-pin slew at TT (registers)   77.6 ps         43.7 ps         42.4 ps
+port-register skew at SS           60.0 ps         27.6 ps         27.1 ps
+SRAM clock lead at SS (extracted)  not designed    44.5 to 78.6 *  45.6 to 71.8
+hold buffers                       8,151           1,223           1,293
+instances with taps and macros     69,922          61,321          61,392
+power on the workload              152 mW          151 mW          151 mW
+=================================  ==============  ==============  ===============
 
 \* on the detailed route before the ECO, which did not trim then.
 

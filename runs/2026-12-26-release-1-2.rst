@@ -89,8 +89,8 @@ edge::
 It was stopped too. Below M5 the blockage now ends 0.144 um, three M4
 pitches, short of the core edge (``487c1b0``).
 
-Release run
------------
+First release run
+-----------------
 
 The fifth attempt (``487c1b0``, clean clone, eight threads, in one go, 71
 minutes to the views) closed. Detailed routing ended with no marker, and the
@@ -106,73 +106,147 @@ Ten of the twelve own checks passed. Two failed::
 
 - The stitcher ended the ring chain on ``u_config_ring.held[34]_reg``, 43.5 um
   from the serpentine end, where Release 1.1 ended it on ``rst_ring_reg``.
-  Its reset analysis counts that flop as set, but the flop loads only when a
-  threshold transfer launches, and in the four-state run it stays unknown
-  through the 640 checked cycles. Why the transfer leaves it so there was not
-  traced. The tail must be a flop that the reset itself sets.
+  Its reset analysis holds both resets at once and counts that flop as set.
 - ``gate_delay_2`` is the balance buffer at the expander's clock gate. Its
-  feed, ``clock_far_2`` at (169.1, 110.7) um, reaches it across the label
-  pair, 73 um with no row between, which is where the stopped first attempt
-  had stacked its three repeaters. The far-load step now places none there,
-  and the balance buffer takes the slow edge. The gate's feed must come from a
-  branch east of the pair.
+  feed, ``clock_far_2`` at (169.1, 110.7) um, reached it across the label
+  pair, 73 um with no row between. The routed net was 146 um long, 57 um of
+  it on M2 and M3, round the south of the pair and up the strip east of it.
 
-Both misses stand in ``signoff/pending``, and Release 1.1 stays the
-signed-off release. ``signoff run --release`` was not run on this build.
+Both misses went to ``signoff/pending``, and ``signoff run --release`` was
+not run on that build.
 
+Cause and fix
+-------------
+
+A four-state simulation of the first run's netlist, with the ring flops
+printed at each ring clock, showed why ``held[34]_reg`` stays unknown. The
+bench holds each reset for 8 cycles of its own clock, so the core reset ends
+long before the ring reset has passed its synchroniser. The core then loads
+``acknowledge`` from a request that is still unknown, the core side's clock
+gate enable (``request_synced ^ acknowledge``) goes unknown with it, and the
+handshake never leaves X in simulation, although any two-valued start
+settles. ``pending``, ``request`` and every ``held`` bit follow. The reset
+register ``rst_ring_reg`` depends on its own reset port only, so a chain that
+holds a reset register now ends on it (``3ee5438``). On the first run's
+placement, the stitch stage then ended chain 0 on ``rst_reg`` and chain 7 on
+``rst_ring_reg``, and both own checks passed on its database::
+
+   check-four-state: PASS control outputs known in all 640 cycles checked, known from cycle 23, det_ready high from cycle 261
+   check-scan: PASS 8 chains flush, lengths 855 855 855 855 855 855 855 174
+
+The expander's gate had been placed west of the pair, beside its enable
+logic, at (182.0, 94.5) um. The tree builder moves each gate to the middle of
+its registers, 717 west and 457 east of the pair, which put it at
+(220.9, 117.9) um in the channel between the two label macros, where no row
+lies. The legalizer then took the gate and its root buffer east of the pair,
+so the feed had to cross. The output unit's gate was left off the rows too,
+over the sums macro's halo. The tree stage now returns a gate that it finds
+off the rows to its placed location, and puts the buffers it drives that are
+off the rows beside it::
+
+   cts: u_expander.u_clock_gate.u_icg left off the rows at (220.9, 117.9), back at (182.0, 94.5)
+   cts: clkbuf_0_u_expander.gated_clk placed beside it
+   cts: u_output.u_clock_gate.u_icg left off the rows at (292.2, 71.1), back at (274.8, 91.3)
+   cts: clkbuf_0_u_output.gated_clk placed beside it
+
+The crossing is now the expander subtree's first level, driven by a BUFx12.
+On the first run's netlist, from the stitch on, the global-route estimate put
+the old crossing pin at 78.9 ps and the new one
+(``clkbuf_1_1_0_u_expander.gated_clk/A``) at 65.0 ps.
+
+Second release run
+------------------
+
+The sixth attempt (``3ee5438``, clean clone, eight threads, in one go, 77
+minutes to the views, about 105 in all) is the release run. Detailed
+routing ended with no marker, and the ECO's two rounds read -7.9 and +8.7 ps
+of setup and -18.6 and +8.0 ps of hold on the flow's extraction. Sign-off
+and the own checks ended::
+
+   SIGNOFF PASS ascidian: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-four-state: PASS control outputs known in all 640 cycles checked, known from cycle 23, det_ready high from cycle 261 (build/flow/final/ascidian.v)
+   check-clock-slew: PASS ... tree cell inputs SS 91.2, FF 80.9, TT 83.7 ps, within the 100 ps bar
+   own-checks: 12 passed, 0 failed
+
+The worst tree input is now ``clock_far_4/A``, a far-load buffer of the
+reduction's subtree in the southeast corner, at 91.2 ps at SS. The expander's
+crossing reads 73.1 ps there. Moving the gate also took the expander's
+subtree from the latest to the middle of the tree, and the register skew on
+``clk`` fell from 132.3 to 84.6 ps at SS (``make clock-report``). Setup is
+tighter, +8.7 ps against +24.1 ps, on a path inside the expander
+(``decide_position[0]_reg`` to ``queue_count[7]_reg``).
+
+``signoff run signoff/ascidian.toml --release`` on the same build (12
+minutes) then ended ``SIGNOFF PASS ascidian: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, the recorded figures included.
+``runs/signoff.csv`` was recorded by the release run, and the pictures in
+``runs/`` were drawn from it.
 
 Effect of the spare plan
 ------------------------
 
-Release 1.1 against Release 1.2, both from their release runs. The RTL change
-and the tree changes act on the same figures, so the table shows the release
-as a whole.
+Release 1.1 against the two release runs of Release 1.2. The RTL change and
+the tree changes act on the same figures, so the table shows the release as a
+whole.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - Release 1.1 (``59d55d7``)
-     - Release 1.2 (``487c1b0``)
+     - Release 1.2, first run (``487c1b0``)
+     - Release 1.2, release run (``3ee5438``)
    * - utilization at the floorplan
      - 45.75%
+     - 45.82%
      - 45.82%
    * - utilization routed (sign-off)
      - 47.7%
      - 47.9%
+     - 47.9%
    * - instances without fill
      - 61,530
      - 62,566 (792 spares)
+     - 62,618 (792 spares)
    * - setup at SS
      - +10.2 ps
      - +24.1 ps
+     - +8.7 ps
    * - hold at SS / FF
      - +9.6 / +9.5 ps
      - +20.2 / +8.6 ps
+     - +20.5 / +8.0 ps
    * - hold buffers
      - 1,463
      - 1,412
+     - 1,523
    * - IR drop VDD / VSS
      - 2.45% / 2.55%
      - 2.45% / 2.56%
+     - 2.45% / 2.55%
    * - global route capacity used, overflow
      - 15.95%, none
      - 16.13%, none
+     - 16.10%, none
    * - router markers, deck violations
      - 0, 0
      - 0, 0
-   * - register skew on ``clk`` at SS
+     - 0, 0
+   * - register skew on ``clk`` at SS (sign-off)
      - 147.8 ps
      - 132.3 ps
+     - 84.6 ps
    * - worst input of a tree cell at SS
      - 162.7 ps
      - 117.2 ps (one pin; the next is under 100 ps)
+     - 91.2 ps
    * - power on the workload
      - 151.1 mW
      - 151.2 mW
+     - 151.2 mW
 
 The spares take 0.2% of the core. Their effect cannot be told apart from the
-tree's and the RTL change's in these two runs. The trial run, with the spares
+tree's and the RTL change's in these runs. The trial run, with the spares
 and the RTL change but the Release 1.1 tree, used 15.95% of the global route
 capacity, as Release 1.1 did, and its placement stage legalized every cluster
 within 4.6 um of its tie. The RTL change added 362 synthesized cells (0.07
@@ -182,8 +256,8 @@ points of utilization).
 ECO trial
 ---------
 
-``make eco-trial`` ran on a scratch copy of the release run's routed
-database (``build/eco_trial``, never the flow's folder). The throwaway patch of
+``make eco-trial`` ran on a scratch copy of the first release run's routed
+database (``487c1b0``, in ``build/eco_trial``, never the flow's folder). The throwaway patch of
 ``eco/trial/patch.tcl`` drives the reserved ``clu_data[3]`` from a register
 that samples ``(clu_valid | clu_last) ~^ (clu_data[0] | (clu_valid &
 clu_last))``. The stage mapped it onto the nearest free spares::
@@ -219,9 +293,8 @@ result.
 Not checked
 -----------
 
-- ``signoff run --release`` was not run on the Release 1.2 build.
-- The reason why ``held[34]_reg`` stays unknown in the four-state run was not
-  traced.
+- ``signoff run --release`` was not run on the first run's build. On the
+  release run's build it passed (``SIGNOFF PASS ascidian: 29 passed``).
 - The ECO trial's timing on the release database was not read.
 - The effect of the spares alone was not measured apart from the tree and RTL
   changes.

@@ -282,3 +282,13 @@ corner named. Area is the core.
      - 0 beyond the stock classes
      - 53,374
      - 2026-12-26-release-1-2.rst
+   * - second release run of Release 1.2 (eight threads)
+     - ``3ee5438``
+     - clean ``make signoff``: SIGNOFF PASS, own checks 12 of 12
+     - +8.7 (extracted)
+     - 0
+     - +8.0 (FF)
+     - 0 (16.10%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-26-release-1-2.rst

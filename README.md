@@ -10,7 +10,7 @@ at 800 MHz, with 21 SRAM macros and 66 clusters of spare cells.
 
 ![Placement of ascidian by unit](runs/placement.png)
 
-The placement of the release run (commit `487c1b0`), drawn by
+The placement of the release run of Release 1.2 (commit `3ee5438`), drawn by
 `make pictures`: the raw-store and histogram macros along the north edge, the
 sorted store along the south edge, the label, queue and sums macros in
 staggered pairs at the east end, the cells coloured by unit in the middle
@@ -19,47 +19,43 @@ band, the spare clusters outlined, and the keep-out in the northeast corner.
 each rail (`ir_VDD.png`, `ir_VSS.png`) and the global-route congestion
 (`congestion.png`), all from the same run.
 
-The block is not signed off at Release 1.2. Its release run, one clean
-`make signoff` of commit `487c1b0` at eight threads, ended
-`SIGNOFF PASS ascidian: 28 passed`, and 10 of the 12 own checks passed. Two
-failed, and both stand in `signoff/pending`: the four-state simulation of the
-final netlist reads `scan_out[7]` unknown after reset, and one input of the
-clock tree's own cells reads 117.2 ps at SS against the new 100 ps bar (see
-What is open). `signoff run --release` was not run on that build. Release 1.1
-(commit `59d55d7`) stays the signed-off release. The RTL is frozen
-(specification, section RTL freeze).
+The block is signed off at Release 1.2. Its release run, one clean
+`make signoff` of commit `3ee5438` at eight threads with `build/` empty, ended
+`SIGNOFF PASS ascidian: 28 passed` with all 12 own checks passing, and
+`signoff run signoff/ascidian.toml --release` passed on the same build. The
+RTL is frozen (specification, section RTL freeze).
 
 ## Targets and results
 
 Every figure comes from the release run of Release 1.2 unless the row names
 another: `make signoff SIGNOFF_ARGS=--record` at eight threads in a clean
-clone of `487c1b0`, with `build/` empty, in one go (run record
+clone of `3ee5438`, with `build/` empty, in one go (run record
 `runs/2026-12-26-release-1-2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | frame time after the last detection | 24,576 cycles | 14,479 (workload), 19,326 (worst frame) | workload: release run; worst frame: bench of the first pass, whose worst-frame run passes its budget check in the release run |
-| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +24.1 ps (`u_reduction.lane_y[56]_reg` to `group_y[17]_reg`) | release run |
-| hold at SS and FF, both modes | >= 0 | +20.2 ps at SS, +8.6 ps at FF, the same in shift mode | release run |
-| slew and capacitance | 320 ps, Liberty limits | worst slew 286.6 ps (SS), worst load 9.9 of 23.04 fF (FF) | release run |
+| setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 1.25 ns | +8.7 ps (`u_expander.decide_position[0]_reg` to `queue_count[7]_reg`) | release run |
+| hold at SS and FF, both modes | >= 0 | +20.5 ps at SS, +8.0 ps at FF, the same in shift mode | release run |
+| slew and capacitance | 320 ps, Liberty limits | worst slew 285.5 ps (SS), worst load 9.7 of 23.04 fF (FF) | release run |
 | port buffers | one on every port | every port | release run |
 | outline | about 1.8:1, long side east-west, frozen | die 313.20 x 177.12 um (55,474 um2), core aspect 1.787, constants of the flow | release run |
 | utilization | 46% at the floorplan | 45.82% at the floorplan, 47.9% routed | release run |
-| static IR drop at the workload's power | 3% a rail | 2.45% VDD (15.5 mV), 2.56% VSS (16.1 mV), worst at the label pair | release run |
+| static IR drop at the workload's power | 3% a rail | 2.45% VDD (15.5 mV), 2.55% VSS (16.1 mV), worst at the label pair | release run |
 | M6 / M7 tracks taken by the grid | 20% / 30% | 18.4% / 29.8% | release run |
 | signal and supply layers | M7 at most, the kit's layer map | no shape above M7, every layer in the map (`check-gds-layers`) | release run |
 | monitor keep-out | no shape on any layer | no shape in the GDS, fill included (`check-gds-keepout`) | release run |
 | DRC and routing | no class beyond a stock block's, no marker | 0 deck violations beyond the stock classes, 0 router markers, no open net | release run |
-| clock-pin slew at TT | 60 ps | 56.1 ps at the worst register pin | release run |
-| slew at the clock tree's own cells | 100 ps at every corner (specification, Clock tree) | **117.2 ps at SS** at `gate_delay_2/A`, every other input within the bar | release run; missed |
-| register skew on `clk` | 160 ps at SS (specification, Clock tree, Skew) | 132.3 ps at SS, 100.8 ps at FF; 78.2 ps at most inside one gated subtree (`make clock-report`) | release run |
-| port-register skew | 5% of the period | 36.7 ps of 62.5 ps at SS | release run |
-| SRAM clock lead | 60 ps +-15 at SS, 5 to 75 ps at FF (specification, Clock tree) | 50.4 to 74.0 ps at SS, 42.2 to 52.9 ps at FF (`check-sram-lead`) | release run |
-| SLVT share | 28% of instances | 0.4% (211 cells) | release run |
-| instances | about 50,000 | 62,566: 52,210 synthesized cells, 187 ties, 3,969 taps, 630 clock tree, 1,412 hold buffers, 3,162 repair buffers, 183 port buffers, 792 spare cells, 21 macros | release run |
+| clock-pin slew at TT | 60 ps | 59.1 ps at the worst register pin | release run |
+| slew at the clock tree's own cells | 100 ps at every corner (specification, Clock tree) | 91.2 ps at SS, 83.7 ps at TT, 80.9 ps at FF (`clock_far_4/A`) | release run |
+| register skew on `clk` | 160 ps at SS (specification, Clock tree, Skew) | 84.6 ps at SS, 64.2 ps at FF; 78.6 ps at most inside one gated subtree (`make clock-report`) | release run |
+| port-register skew | 5% of the period | 38.9 ps of 62.5 ps at SS | release run |
+| SRAM clock lead | 60 ps +-15 at SS, 5 to 75 ps at FF (specification, Clock tree) | 47.8 to 70.5 ps at SS, 36.1 to 51.5 ps at FF (`check-sram-lead`) | release run |
+| SLVT share | 28% of instances | 0.3% (155 cells) | release run |
+| instances | about 50,000 | 62,618: 52,210 synthesized cells, 187 ties, 3,969 taps, 601 clock tree, 1,523 hold buffers, 3,132 repair buffers, 183 port buffers, 792 spare cells, 21 macros | release run |
 | spare cells | 1 to 2% of the instances, pitch at most 25 um | 792 (1.3%) in 66 clusters, tiles of 23.76 x 24.69 um, every register within 17.6 um of one | release run |
 | power on the workload | | 151 mW (144 mW of it the SRAMs' typical view) | release run |
-| control outputs after reset | known (four-state simulation) | **`scan_out[7]` unknown** on the final netlist, known on the RTL | release run; missed |
+| control outputs after reset | known (four-state simulation) | known from cycle 23 after both resets, on the RTL and the final netlist | release run |
 | bench, coverage, mutants, gate simulation, equivalence, rtl, crossings, LVS | pass | pass; 100% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants, the survivor closed by proofs; `rtl` proves 6,124 of 6,253 register next states and compares the rest over 64 random runs | release run; proofs: `make proofs` |
 
 Power, IR drop and every figure through an SRAM rest on the macros'
@@ -67,35 +63,16 @@ typical-only Liberty models and are estimates.
 
 ## What is open
 
-- `check-four-state` fails on the final netlist of Release 1.2: `scan_out[7]`
-  is unknown in every checked cycle after both resets. The stitcher ended the
-  ring chain on `u_config_ring.held[34]_reg`, which its reset analysis counts
-  as set but which loads only when a threshold transfer launches; in Release
-  1.1 the chain ended on `rst_ring_reg`. Why the transfer leaves it unknown in
-  that simulation was not traced. The tail must be a flop that the reset
-  itself sets.
-- `check-clock-slew` fails on one pin: `gate_delay_2/A`, the balance buffer
-  at the expander's clock gate, reads 117.2 ps at SS (bar 100 ps). Its feed
-  reaches the gate across the label pair, 73 um with no row between, where
-  the far-load step can place no buffer. The gate's feed must come from a
-  branch east of the pair.
-- Both were first attempts, found in the release run, and stand in
-  `signoff/pending` with these figures. The rest of Release 1.2 (spares,
-  frozen outline, GDS checks, `rtl` without a retimed entry, ECO trial)
-  is in that run.
 - The raw-store bank 6 write-enable mutant survives the bench (29 of 30; the
   bar is 26). `make proofs` shows that no port can see it (specification,
   section Verification), with three links between the proofs argued there
   rather than checked by a tool.
-- `signoff run --release` was not run on the Release 1.2 build, since its own
-  checks had already failed.
+- The ECO trial's timing on the release database was not read (run record).
 
 ## Releases
 
-Release 1.2 is commit `487c1b0`, the commit of the release run.
-Its release run ended SIGNOFF PASS, but two own checks failed, so it is not a
-signed-off release.
-It changes the base layers of Release 1.1:
+Release 1.2 is commit `3ee5438`, the commit of the release run, and is the
+signed-off release. It changes the base layers of Release 1.1:
 
 - 66 spare clusters (792 cells: inverters, NAND, NOR, AOI, OAI, XNOR, a buffer
   and a scan flop each, with a tie) on a grid of 23.76 x 24.69 um tiles, added
@@ -107,23 +84,30 @@ It changes the base layers of Release 1.1:
   so that sign-off's `rtl` check needs no retimed entry (specification,
   section RTL freeze);
 - a 100 ps bar at every input of the clock tree's own cells, met by an SRAM
-  branch root between the macro rows and a step that splits far loads, and the
-  SRAM lead at FF accepted from 5 to 75 ps (specification, section Clock
-  tree);
+  branch root between the macro rows, a step that splits far loads, and clock
+  gates that the tree builder leaves off the rows put back beside their enable
+  logic, and the SRAM lead at FF accepted from 5 to 75 ps (specification,
+  section Clock tree);
+- scan chains that end on the reset registers where they hold one, so that
+  `scan_out` is known after reset (specification, section Clocks, resets and modes);
 - the margin under the south SRAM row blocked for signals;
 - the GDS streamed without the placement blockages, so that it holds only
   layers of the kit's map, with own checks of the keep-out and of the layers.
 
+The first release run of Release 1.2 (commit `487c1b0`) ended SIGNOFF PASS
+but missed two own checks (`scan_out[7]` unknown after reset, and one tree
+input at 117.2 ps). The run record gives the cause of both and the fix.
+
 The outline, the macro places, the pins and the port budgets are those of
 Release 1.1. The next metal-only change starts from the routed database that
-`make signoff` of `487c1b0` rebuilds at eight threads
+`make signoff` of `3ee5438` rebuilds at eight threads
 (`build/flow/final/ascidian.odb`, written by the final stage from
 `build/flow/ascidian/11_eco.odb`), with the flow of that commit, the ECO stage
 `eco/spare_patch.tcl` and `eco/spare_route.tcl` (`make eco-trial` runs it on a
 throwaway patch) and the sign-off configuration `signoff/eco_trial.toml` as
 the model of its own.
 
-Release 1.1 is commit `59d55d7` and remains the signed-off release. Its release
+Release 1.1 (commit `59d55d7`) was the signed-off release before; its release
 run ended SIGNOFF PASS with every own check passing, and
 `signoff run signoff/ascidian.toml --release` passed on the same build.
 
@@ -181,8 +165,8 @@ it changed), writes the hand-off views, runs the complete
 (four-state simulation, scan flush, layers in the GDS, keep-out in the GDS,
 grid tracks, SLVT share, instance count with the spares, clock-tree slew,
 SRAM clock lead, floorplan of the routed layout, hand-off views, proofs).
-In the release run of Release 1.2 the stages took 71 minutes to the views at
-eight threads and the sign-off 17 minutes. `make views` writes the hand-off views into `build/views/` (GDS,
+In the release run of Release 1.2 the stages took 77 minutes to the views at
+eight threads, the sign-off 17 minutes and the own checks 12 minutes. `make views` writes the hand-off views into `build/views/` (GDS,
 abstract LEF, late and early Liberty at SS and FF, netlists with and without
 supplies, SPEF, SDC); the integration notes say how they were checked. Stages
 rerun when the content of an input changes, and the thread count (`THREADS`,
