@@ -666,7 +666,7 @@ Rows 61 to 63 were found in the first release run (``487c1b0``).
      - The base had never been tried with a metal-only change.
      - A throwaway patch was mapped onto spares and routed on metal alone on a
        scratch copy of a routed database (run record).
-     - ``make eco-trial`` and ``signoff/eco_trial.toml`` on the release run's database: ``frozen``, ``placement`` and ``routing`` pass (run record)
+     - ``make eco-trial`` and ``signoff/eco_trial.toml`` on the databases of both release runs: ``frozen``, ``placement`` and ``routing`` pass; ``make eco-trial-timing`` reads the release base's slacks unchanged (run record)
    * - 61
      - serious
      - On the Release 1.2 netlist the router took the sorted store's read data

@@ -12,7 +12,14 @@ set tech [ord::get_db_tech]
 foreach {layer ohms} $via_resistance { [$tech findLayer $layer] setResistance $ohms }
 
 # PARASITICS
+# One extraction, written out and read back for each corner, as the flow's ECO
+# stage does. Extracted in place without a process corner, the clock branches
+# came out up to 100 ps fast, and the base read -77.6 ps of hold at SS on a
+# path that sign-off reads at +32.0 ps.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/$label.spef
+foreach corner {SS FF} { read_spef -corner $corner $eco_dir/$label.spef }
 
 # SLACK
 # Both corners in one session, in functional mode with scan_en held as

@@ -285,9 +285,30 @@ one ``BUFx4``, here 19.2 um away. The spare plan did not have to change. An
 earlier try of the stage on a trial database stopped once on a spare flop's
 SE pin without an access point (DRT-1231), which the stage answers by routing
 that cell's nets in a new session; on the release database no pin lacked
-access. Timing of the patch was read only on a scratch base built for testing
-the stage (615.8 ps of setup slack at SS, 32.3 ps of hold at FF), not on this
-result.
+access.
+
+The trial was repeated on a scratch copy of the release run's database
+(``3ee5438``), the base of the next job. The spares and the patch are the
+same, and the stage chose the same cells at the same places. Detailed routing
+took 934 s with 0 markers, and ``signoff run signoff/eco_trial.toml --only
+frozen,placement,routing,antenna`` passed again (``base_layers``, ``pins``
+and ``outline`` unchanged, 0 cells added, resized or moved, 1 removed,
+``nets_rerouted`` 12, 0 router markers).
+
+``make eco-trial-timing`` then read the base and the result at SS and FF.
+Its first reading of the base, -77.6 ps of hold at SS into
+``u_config_ring.u_request_sync.first_stage_reg/SI``, disagreed with
+sign-off's +32.0 ps on the same path. The script had extracted in place
+without a process corner, and its clock branches came out up to 100 ps
+fast. It now extracts as the flow's ECO stage does, writes the SPEF and reads
+it back for each corner, and the base reads sign-off's figures::
+
+   eco timing: base: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 8.0 ps
+   eco timing: eco: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 8.0 ps
+   eco timing: eco, patch setup slack at SS with scan_en held 593.6 ps, to clu_data[3]
+   eco timing: eco, patch hold slack at FF with scan_en held 22.8 ps, to clu_data[127]_reg/SI
+
+The patch leaves the block's worst slacks as they were.
 
 
 Not checked
@@ -295,7 +316,9 @@ Not checked
 
 - ``signoff run --release`` was not run on the first run's build. On the
   release run's build it passed (``SIGNOFF PASS ascidian: 29 passed``).
-- The ECO trial's timing on the release database was not read.
+- The ECO trial's result was judged by ``frozen``, ``placement`` and
+  ``routing`` only, and its timing by the project's own script, not by
+  sign-off's ``slack``.
 - The effect of the spares alone was not measured apart from the tree and RTL
   changes.
 - The first two trial runs and the four stopped release attempts were not

@@ -67,7 +67,10 @@ typical-only Liberty models and are estimates.
   bar is 26). `make proofs` shows that no port can see it (specification,
   section Verification), with three links between the proofs argued there
   rather than checked by a tool.
-- The ECO trial's timing on the release database was not read (run record).
+- The ECO trial on the release database was judged by sign-off's `frozen`,
+  `placement` and `routing` checks only; its timing was read by the
+  project's `make eco-trial-timing` (setup +8.7 ps, hold +8.0 ps, as the base),
+  not by sign-off's `slack` (run record).
 
 ## Releases
 
@@ -156,7 +159,7 @@ It runs `signoff run signoff/ascidian.toml --only lock,design,bench,coverage,mut
 the model's own checks, the flow through detailed placement with its timing,
 floorplan and constraint checks (each seen to fail on a corrupted input), and
 `signoff run --early` on the placed database. It passed on a clean clone of
-`02cd8c2` with an empty HOME in 14 min 16 s at four threads.
+`a77020f` with an empty HOME in 13 min 0 s at four threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, with the ECO
 stage on extracted parasitics (two rounds, each rerouting only the nets that
