@@ -233,7 +233,6 @@ module ascidian #(
     .ring_shift     (ring_shift),
     .ring_update    (ring_update),
     .ring_out       (ring_out),
-    .core_idle      (sorter_idle),
     .next_thresholds(next_thresholds)
   );
 

@@ -11,7 +11,6 @@ module config_ring (
   input  logic        ring_update,
   output logic        ring_out,
 
-  input  logic        core_idle,
   output logic [49:0] next_thresholds
 );
 
@@ -111,19 +110,31 @@ module config_ring (
 
   clock_gate u_core_clock_gate (
     .clk      (clk),
-    .enable   (request_synced ^ acknowledge | ~core_ready & core_idle | rst),
+    .enable   (request_synced ^ acknowledge | ~core_ready | rst),
     .scan_en  (scan_en),
     .gated_clk(core_gated_clk)
   );
 
   // CORE SIDE OF THE TRANSFER
+  logic [3:0] ready_count;
+
+  always_ff @(posedge core_gated_clk) begin
+    if (rst)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= request_synced;
+  end
+
+  // core_ready stays low for 16 cycles after the reset, so that the ring always samples it low
+  // even after a reset of minimum length. It then rises long before the clear pass ends, so the
+  // ring's resend reaches next_thresholds before det_ready rises.
   always_ff @(posedge core_gated_clk) begin
     if (rst) begin
-      acknowledge <= 1'b0;
+      ready_count <= 4'd0;
       core_ready <= 1'b0;
-    end else begin
-      acknowledge <= request_synced;
-      core_ready <= core_ready | core_idle;
+    end else if (~core_ready) begin
+      ready_count <= ready_count + 4'd1;
+      core_ready <= &ready_count;
     end
   end
 
