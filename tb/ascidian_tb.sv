@@ -22,6 +22,8 @@ module ascidian_tb;
   localparam int LONG_FRAME = 256;             // kept detections that hide the histogram clear
   localparam int IDLE_LIMIT = 40000;
   localparam int SWEEP_STEPS = 40;             // clk cycles covering one ring-to-core transfer
+  localparam int ACCESS_OFFSETS = 120;         // latest first beat after det_ready, in clk cycles
+  localparam int CAPTURE_LIMIT = 80;           // ring edges searched for the end of a transfer
 
   localparam logic [49:0] RESET_SET = {6'd4, 12'd64, 32'd10000};
   // With min_pts 63 no point can be core, so any frame gives a trailer alone.
@@ -314,13 +316,14 @@ module ascidian_tb;
   endfunction
 
   // Queue the records of frame f. A poisoned frame runs on a set that makes no core point.
-  task automatic expect_frame(int f, bit poisoned);
+  task automatic expect_frame(int f, bit poisoned, string detail = "");
     frame_info_t info;
     record_t record;
     int records = poisoned ? 1 : meta_records(f);
 
     info.label = frame_label(f);
     if (poisoned) info.label = {info.label, " on a set with no core point"};
+    if (detail != "") info.label = {info.label, ", ", detail};
     info.kept = meta_kept(f);
     info.bound = poisoned ? budget_formula(meta_kept(f), 0, 0, 0) : meta_bound(f);
     info.check_bound = budget_checks;
@@ -364,6 +367,8 @@ module ascidian_tb;
   longint records_taken = 0;
   longint trailers_taken = 0;
   longint frames_started = 0;
+  longint ready_rise_cycle = -1;
+  longint frame_start_cycle = -1;
 
   always begin
     @(negedge clk);
@@ -384,6 +389,7 @@ module ascidian_tb;
     if (!frame_open) begin
       frame_open = 1'b1;
       frames_started++;
+      frame_start_cycle = cycle;
     end
     if (det_last) begin
       slot = first_open_frame();
@@ -451,6 +457,7 @@ module ascidian_tb;
       idle_cycles = 0;
       if (rst_low_samples == 1) begin
         ready_seen_after_reset = 1'b0;
+        ready_rise_cycle = -1;
         frame_open = 1'b0;
       end
       awaiting_trailer = 1'b0;
@@ -479,6 +486,7 @@ module ascidian_tb;
           fail($sformatf("det_ready rose %0d cycles after rst_n, before a clear pass could finish",
                          rst_high_samples - 1));
         ready_seen_after_reset = 1'b1;
+        ready_rise_cycle = cycle;
       end else if (rst_high_samples > READY_AFTER_RESET + 1) begin
         fail($sformatf("det_ready still 0 %0d cycles after rst_n rose", READY_AFTER_RESET));
         ready_seen_after_reset = 1'b1;
@@ -1141,6 +1149,114 @@ module ascidian_tb;
     wait_frames_done();
   endtask
 
+  // Offers the frame right after a core reset, so that its first beat is taken in det_ready's
+  // first cycle, or a given number of cycles later.
+  task automatic frame_after_reset(int f, bit poisoned, int offset);
+    longint started = frames_started;
+
+    expect_frame(f, poisoned, $sformatf("first beat %0d cycles after det_ready", offset));
+    if (offset > 0) begin
+      wait_ready();
+      repeat (offset) @(negedge clk);
+    end
+    drive_frame(f);
+    if (frames_started != started + 1 || frame_start_cycle - ready_rise_cycle != offset)
+      fail($sformatf("first beat taken %0d cycles after det_ready rose, intended %0d",
+                     frame_start_cycle - ready_rise_cycle, offset));
+  endtask
+
+  function automatic int ring_edges_in_clk(int edges);
+    return $rtoi($ceil(edges * ring_period / clk_period));
+  endfunction
+
+  // Counts ring edges from an update edge to the first capture that reads busy 0, with one
+  // update per capture.
+  task automatic transfer_end(output int edges);
+    logic [63:0] status;
+
+    for (edges = 2; edges <= CAPTURE_LIMIT; edges++) begin
+      ring_write(ring_written);
+      repeat (edges - 2) ring_quiet();
+      ring_read(status);
+      if (!status[50]) return;
+    end
+    fail($sformatf("busy still 1 at %0d ring edges after an update", CAPTURE_LIMIT));
+  endtask
+
+  // Counts ring edges from the end of a core reset to the first capture that shows its resend
+  // over, with one reset per capture. Before the resend starts, a capture can read core_ready 1
+  // and busy 0 as well, so a capture with busy 1 must come first.
+  task automatic resend_end(output int edges);
+    logic [63:0] status;
+    bit seen_busy = 1'b0;
+
+    for (edges = 1; edges <= CAPTURE_LIMIT; edges++) begin
+      core_reset(RESET_CYCLES);
+      repeat (edges - 1) ring_quiet();
+      ring_read(status);
+      if (status[50]) seen_busy = 1'b1;
+      else if (status[51] && seen_busy) begin
+        wait_ready();
+        return;
+      end
+    end
+    fail($sformatf("no resend seen within %0d ring edges of a core reset", CAPTURE_LIMIT));
+  endtask
+
+  task automatic run_reset_core_access();
+    int edges;
+    int steps;
+
+    pick_frames();
+    if (probe < 0) return;
+
+    // The probe frame must give other records on the poison set than on the reset values.
+    if (meta_records(probe) == 1 && clu_mem[clu_base[probe]][128:0] === trailer_alone(probe)) begin
+      fail($sformatf("probe frame %s gives the same records on both sets", frame_label(probe)));
+      return;
+    end
+
+    // first beat at each offset from det_ready, each after its own reset
+    ring_set(POISON_SET);
+    for (int offset = 0; offset <= ACCESS_OFFSETS; offset++) begin
+      core_reset(RESET_CYCLES);
+      frame_after_reset(probe, 1'b1, offset);
+      wait_frames_done();
+    end
+
+    // a reset starting in each clk cycle of a transfer
+    transfer_end(edges);
+    steps = ring_edges_in_clk(edges + 1);
+    note($sformatf("transfer over at ring edge %0d after the update, sweep of %0d cycles", edges, steps));
+    for (int step = 0; step < steps; step++) begin
+      logic [49:0] target = step % 2 == 0 ? RESET_SET : POISON_SET;
+      fork
+        ring_write(target);
+        begin
+          @ring_update_edge;
+          repeat (step) @(negedge clk);
+          core_reset(RESET_CYCLES);
+          frame_after_reset(probe, target == POISON_SET, 0);
+        end
+      join
+      wait_frames_done();
+    end
+
+    // a reset starting in each clk cycle of the resend after an earlier reset
+    resend_end(edges);
+    steps = ring_edges_in_clk(edges + 1);
+    note($sformatf("resend over at ring edge %0d after the reset, sweep of %0d cycles", edges, steps));
+    for (int step = 1; step <= steps; step++) begin
+      logic [49:0] target = step % 2 == 0 ? RESET_SET : POISON_SET;
+      ring_set(target);
+      core_reset(RESET_CYCLES);
+      repeat (step) @(negedge clk);
+      core_reset(RESET_CYCLES);
+      frame_after_reset(probe, target == POISON_SET, 0);
+      wait_frames_done();
+    end
+  endtask
+
   task automatic run_reset_ring();
     pick_frames();
     if (probe < 0) return;
@@ -1262,6 +1378,7 @@ module ascidian_tb;
       "stalls": run_stalls();
       "ring": run_ring();
       "reset_core": run_reset_core();
+      "reset_core_access": run_reset_core_access();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "short_frames": run_short_frames();
