@@ -72,9 +72,11 @@ First review
      - After two ring updates the toggle is back at 0; a core reset alone then
        leaves the core on reset values while the ring reads back others.
      - A four-phase handshake, and the ring sends its written set again
-       whenever it sees the core come up and when its own reset ends.
+       whenever it sees the core come up and when its own reset ends. The
+       core comes up 16 cycles after its reset, so the resend lands before
+       ``det_ready`` rises (row 64).
      - ``test=reset_core``, ``test=reset_ring`` (after odd and even numbers of
-       updates), ``test=reset_both``
+       updates), ``test=reset_both``, ``test=reset_core_access``
    * - 8
      - serious
      - A core reset after 1,000 detections leaves counts in both copies, and the
@@ -704,3 +706,34 @@ Rows 61 to 63 were found in the first release run (``487c1b0``).
      - A chain that holds a reset register ends on it (``3ee5438``): chain 0
        on ``rst_reg`` and chain 7 on ``rst_ring_reg``.
      - ``check-four-state`` and ``check-scan`` on the final netlist (pass)
+
+Review of the core-reset resend
+-------------------------------
+
+The change of Release 1.3 was worked through the same way: the failing case
+step by step on the RTL, then the reset and transfer cases of the interface
+specification against the changed core side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 30 30 26
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 64
+     - serious
+     - A written set with ``min_pts`` = 63, a core reset alone of 8 cycles,
+       then a frame of six identical detections whose first beat is taken in
+       the first cycle of ``det_ready``: one cluster of six points, where the
+       written set gives none. ``core_ready`` rose with ``det_ready`` at the
+       end of the clear pass, so the resend came 35 to 40 cycles after the
+       port was open and such a frame ran on the reset values.
+     - ``core_ready`` rises 16 cycles after the core reset, long enough for
+       the ring to sample it low after a reset of minimum length. The resend
+       reaches the next-frame set at most 69 cycles after ``rst_n`` rises,
+       and ``det_ready`` rises after 261 (specification, section Reset
+       lengths and effects).
+     - ``test=reset_core_access`` (fails on the RTL of Release 1.2)

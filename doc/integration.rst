@@ -432,12 +432,13 @@ synchronously, so the reset's own clock must run while it is low.
      - after release
    * - ``rst_n``
      - 8 cycles of ``clk``, ``clk`` running
-     - the 256-cycle clear pass runs, and ``det_ready`` rises within 270
-       cycles; the ring then sends its written thresholds again
+     - the 256-cycle clear pass runs, and ``det_ready`` rises 261 or 262
+       cycles after ``rst_n``; the ring sends its written thresholds again
+       before that, so the first frame uses them
    * - ``rst_ring_n``
      - 8 cycles of ``clk_ring``, ``clk_ring`` running
      - commands at the first 3 edges of ``clk_ring`` are ignored; the reset
-       thresholds are sent to the core
+       thresholds are sent to the core as by an update at the third edge
 
 The release order is free. Either reset may come alone, and both may be
 asserted and released together in any order. A core reset leaves the ring's

@@ -155,6 +155,8 @@ set. A frame has at least one beat.
 - After the edge that takes the beat with ``det_last``, ``det_ready`` is 0. No
   beat is taken until the frame's trailer has been taken on the cluster link
   and both histogram copies are clear. ``det_ready`` then rises within 4 cycles.
+  Both copies are clear at most 780 + n cycles after the edge that takes the
+  last beat, where n is the number of detections kept.
 - Beats after the 2,048th of a frame are taken and dropped, and the trailer
   sets ``detection_overflow``.
 - The sender may raise and drop ``det_valid`` freely. ``det_data`` and
@@ -174,8 +176,12 @@ A record is taken at a rising edge of ``clk`` at which ``clu_valid`` and
   clustering while the link is stalled, because the sums of up to 255 clusters
   are held in memory, and only the frame's end waits for the receiver.
 - With ``clu_ready`` held high and closed clusters waiting, records follow
-  each other at least every 16 cycles. The first record of a cluster is
-  offered within 40 cycles of the cluster's close.
+  each other at most 16 cycles apart. The first record of a cluster is
+  offered within 40 cycles of the cluster's close. Cluster c closes at most
+  720 + (K + 1) n + 5 Pc + 10 (c + 1) + 40 Rc cycles after the edge that takes
+  the last detection, where Pc and Rc count the pops and rescan passes of
+  clusters 0 to c (specification, section Frame budget, for K and n).
+- The trailer comes within the frame budget; no other bound is given.
 
 Register ring
 -------------
@@ -234,7 +240,8 @@ shifts. A write is 64 shifts followed by an update.
    * - 51
      - ``core_ready``
      - 
-     - 1 when the core is out of reset and its clear pass is done
+     - 0 while the core is in reset and for 16 cycles of ``clk`` after it,
+       then 1, as the ring sees it through its synchroniser
    * - 63:52
      - reserved
      - 
@@ -250,10 +257,13 @@ A transfer copies the written set to the core's next-frame set over a four-phase
 handshake: the ring holds the value and raises a request, the core copies it and
 raises an acknowledge, the ring drops the request, and the core drops the
 acknowledge. A transfer takes at most 4 cycles of ``clk_ring`` plus 4 cycles of
-``clk``. ``busy`` is 1 from the update until the acknowledge has dropped.
+``clk``. ``busy`` is 1 from the update until the ring has seen the acknowledge
+drop, so a capture 7 or more cycles of ``clk_ring`` after an update reads 0
+unless another transfer follows.
 
 A transfer is requested by an update, by the end of a ring reset, and when the
-ring sees ``core_ready`` rise, which happens after every core reset. When a
+ring sees ``core_ready`` rise, which happens after every core reset and after
+every ring reset. When a
 request arrives while a transfer is in progress, one more transfer follows it
 with the written set as it stands then, so the last value written always
 reaches the core.
@@ -273,22 +283,31 @@ Resets
      - ports
    * - ``rst_n`` falls
      - within 4 cycles of ``clk``, ``det_ready`` and ``clu_valid`` are 0. Beats
-       taken in those cycles are discarded with the frame in progress.
+       taken in those cycles are discarded with the frame in progress. A record
+       taken in those cycles is a correct record of the abandoned frame. A
+       capture at the fourth rising edge of ``clk_ring`` after ``rst_n`` falls,
+       or later while it is low, reads ``core_ready`` = 0.
    * - ``rst_n`` low
      - ``det_ready`` = 0, ``clu_valid`` = 0, ``clu_last`` = 0. The minimum
        length is 8 cycles of ``clk``, with ``clk`` running.
    * - ``rst_n`` rises
-     - the 256-cycle clear pass runs; ``det_ready`` rises within 270 cycles.
-       ``core_ready`` in the ring status rises a few ring cycles later, and the
-       ring then sends its written set again.
+     - the 256-cycle clear pass runs, and ``det_ready`` is 1 from the 261st or
+       262nd rising edge of ``clk`` after ``rst_n`` rises. A capture at the
+       sixth rising edge of ``clk_ring`` after ``rst_n`` rises, or later, reads
+       ``core_ready`` = 1. The ring sends its written set again when it sees
+       ``core_ready`` rise, and that set reaches the core's next-frame set
+       before ``det_ready`` rises, so the first frame after the reset uses it.
+       While the ring is in reset its written set is the reset values, which
+       the core already holds.
    * - ``rst_ring_n`` low
-     - from the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls,
+     - from the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` falls,
        ring commands are ignored and ``ring_out`` is 0. Commands at the first
-       two edges may still act. The minimum length is 8 cycles of
+       three edges may still act. The minimum length is 8 cycles of
        ``clk_ring``, with ``clk_ring`` running.
    * - ``rst_ring_n`` rises
      - commands at the first 3 rising edges of ``clk_ring`` are ignored. The
-       written set holds the reset values, and they are sent to the core.
+       written set holds the reset values, and they are sent to the core as by
+       an update at the third edge.
 
 A reset of one domain does not disturb the other: a core reset leaves the ring's
 written set alone, and a ring reset leaves the frame in progress alone. Both
@@ -331,8 +350,8 @@ Where requests meet
    * - Core reset during a frame or while a record is offered
      - The frame is abandoned without a trailer, the record is withdrawn.
    * - Core reset during a transfer from the ring
-     - The core returns to the reset values; after its clear pass the ring sends
-       its written set again.
+     - The core returns to the reset values until the transfer completes and
+       the ring sends its written set again, both before ``det_ready`` rises.
    * - Ring reset during a shift or a transfer
      - The shift register and the written set reset; when the reset ends the
        reset values are sent to the core.

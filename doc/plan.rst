@@ -468,9 +468,9 @@ x, y, v, v^2 and the count of up to eight members a cycle into the running sums
 and writes them to the sums word of the cluster at the close marker.
 
 The output reads each cluster's sums as soon as they are written, computes the
-four quotients and sends the record. It sends at most one record every 16
-cycles when ``clu_ready`` is high. After the expander has finished and every
-record has been taken, it sends the trailer.
+four quotients and sends the record. It takes at most 16 cycles a record when
+``clu_ready`` is high, and records may follow back to back. After the expander
+has finished and every record has been taken, it sends the trailer.
 
 Frame budget
 ------------
@@ -551,9 +551,15 @@ Reset lengths and effects
 
 A reset of the core alone abandons the frame in progress with no trailer,
 returns the core's thresholds to their reset values, clears both histogram
-copies (256 cycles) and then raises ``det_ready``. The ring then sees the core
-come up and sends its current thresholds again, so the core's values never
-depend on how many updates came before. A reset of the ring alone returns the
+copies (256 cycles) and then raises ``det_ready``, 261 cycles after ``rst_n``
+rises. The core's ready status (``core_ready``) stays low for 16 cycles after
+the reset, 20 ns, so that the ring at 100 MHz samples it low at least once even
+after a reset of minimum length (10 ns). The ring then sees the core come up
+and sends its current thresholds again. The resend reaches the next-frame set
+at most 69 cycles after ``rst_n`` rises, also when the reset falls in a
+transfer or in an earlier resend, so the first frame after the reset uses the
+ring's thresholds and the core's values never depend on how many updates came
+before. A reset of the ring alone returns the
 ring's thresholds to their reset values and, when it ends, sends them to the
 core as the next-frame set. The frame in progress in the core is not disturbed.
 
@@ -877,7 +883,7 @@ The reference model (``model/ascidian_model.py``) was written from this
 specification before the RTL and is bit-exact on cluster and trailer records,
 including the queue order that decides ``spill``. Its generator writes the
 cases in ``tests/cases``. The top-level testbench was written from this
-specification and the interface specification, not from the RTL. Its twelve
+specification and the interface specification, not from the RTL. Its thirteen
 runs are:
 
 .. list-table::
@@ -911,6 +917,13 @@ runs are:
        cycle after it ends, odd and even numbers of updates before it, both
        together in both orders, a core reset in each cycle of a transfer, and
        two updates during a core reset
+   * - ``test=reset_core_access``
+     - with a written set that clusters the probe frame differently from the
+       reset values, a core reset of minimum length and then the frame's first
+       beat taken 0 to 120 cycles after ``det_ready`` rises; a core reset
+       starting in each cycle of a transfer and in each cycle of the resend
+       after an earlier reset, each followed by a frame taken in the first
+       cycle of ``det_ready``
    * - ``test=short_frames``
      - back-to-back one- and two-detection frames with ``clu_ready`` high
 
