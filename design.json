@@ -41,7 +41,6 @@
       "+test=stalls +seed=2",
       "+test=ring",
       "+test=reset_core",
-      "+test=reset_core_access",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=short_frames"

@@ -76,7 +76,7 @@ First review
        core comes up 16 cycles after its reset, so the resend lands before
        ``det_ready`` rises (row 64).
      - ``test=reset_core``, ``test=reset_ring`` (after odd and even numbers of
-       updates), ``test=reset_both``, ``test=reset_core_access``
+       updates), ``test=reset_both``
    * - 8
      - serious
      - A core reset after 1,000 detections leaves counts in both copies, and the
@@ -736,4 +736,5 @@ specification against the changed core side.
        reaches the next-frame set at most 69 cycles after ``rst_n`` rises,
        and ``det_ready`` rises after 261 (specification, section Reset
        lengths and effects).
-     - ``test=reset_core_access`` (fails on the RTL of Release 1.2)
+     - ``test=reset_core``, its frames taken right after a reset (fails on
+       the RTL of Release 1.2)

@@ -883,7 +883,7 @@ The reference model (``model/ascidian_model.py``) was written from this
 specification before the RTL and is bit-exact on cluster and trailer records,
 including the queue order that decides ``spill``. Its generator writes the
 cases in ``tests/cases``. The top-level testbench was written from this
-specification and the interface specification, not from the RTL. Its thirteen
+specification and the interface specification, not from the RTL. Its twelve
 runs are:
 
 .. list-table::
@@ -917,7 +917,7 @@ runs are:
        cycle after it ends, odd and even numbers of updates before it, both
        together in both orders, a core reset in each cycle of a transfer, and
        two updates during a core reset
-   * - ``test=reset_core_access``
+   * - ``test=reset_core``, second part
      - with a written set that clusters the probe frame differently from the
        reset values, a core reset of minimum length and then the frame's first
        beat taken 0 to 120 cycles after ``det_ready`` rises; a core reset

@@ -1113,6 +1113,7 @@ module ascidian_tb;
     wait_frames_done();
 
     transfer_during_reset();
+    access_after_reset();
   endtask
 
   // Two updates while rst_n is low, the second while the request of the first still waits for the
@@ -1203,12 +1204,11 @@ module ascidian_tb;
     fail($sformatf("no resend seen within %0d ring edges of a core reset", CAPTURE_LIMIT));
   endtask
 
-  task automatic run_reset_core_access();
+  // Frames whose first beat is taken right after a core reset of minimum length, on a written
+  // set that differs from the reset values.
+  task automatic access_after_reset();
     int edges;
     int steps;
-
-    pick_frames();
-    if (probe < 0) return;
 
     // The probe frame must give other records on the poison set than on the reset values.
     if (meta_records(probe) == 1 && clu_mem[clu_base[probe]][128:0] === trailer_alone(probe)) begin
@@ -1378,7 +1378,6 @@ module ascidian_tb;
       "stalls": run_stalls();
       "ring": run_ring();
       "reset_core": run_reset_core();
-      "reset_core_access": run_reset_core_access();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "short_frames": run_short_frames();
