@@ -307,11 +307,19 @@ proc split_far_loads {roots bar margin reach} {
         set checked {}
         foreach net $nets { dict set checked [$net getName] 1 }
         foreach net $nets {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
             set loads [tree_loads $net]
             if {![llength $loads]} continue
-            lassign [pin_location $driver] driver_x driver_y
+            # A clock port drives its first loads itself, with no cell to move.
+            set driver [$net getFirstOutput]
+            set driver_inst ""
+            if {$driver ne "NULL"} {
+                set driver_inst [$driver getInst]
+                lassign [pin_location $driver] driver_x driver_y
+            } elseif {[llength [$net getBTerms]]} {
+                lassign [net_driver_location $net] driver_x driver_y
+            } else {
+                continue
+            }
             set worst 0.0
             set farthest ""
             set far_distance 0
@@ -339,11 +347,13 @@ proc split_far_loads {roots bar margin reach} {
             # Where every load is far and the driver is a buffer, the driver
             # itself moves halfway towards them, which adds no level to the
             # tree, unless that takes it out of reach of its own driver.
-            set driver_inst [$driver getInst]
-            set feed [[$driver_inst findITerm A] getNet]
-            set inputs [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-            set movable [expr {[llength $far] == $inputs && [is_buffer $driver_inst]
-                && [dict exists $checked [$feed getName]] && [$feed getFirstOutput] ne "NULL"}]
+            set movable [expr {$driver_inst ne "" && [is_buffer $driver_inst]}]
+            if {$movable} {
+                set feed [[$driver_inst findITerm A] getNet]
+                set inputs [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+                set movable [expr {[llength $far] == $inputs
+                    && [dict exists $checked [$feed getName]] && [$feed getFirstOutput] ne "NULL"}]
+            }
             if {$movable} {
                 lassign [nearest_row_point [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]] x y
                 lassign [pin_location [$feed getFirstOutput]] feed_x feed_y
@@ -370,7 +380,7 @@ proc split_far_loads {roots bar margin reach} {
             }
 
             set master $::clock_root_buffer
-            if {[is_buffer $driver_inst]} { set master [[$driver_inst getMaster] getName] }
+            if {$driver_inst ne "" && [is_buffer $driver_inst]} { set master [[$driver_inst getMaster] getName] }
             incr far_count
             while {[$block findInst clock_far_$far_count] ne "NULL"} { incr far_count }
             set far_net [add_clock_net clock_far_net_$far_count]
