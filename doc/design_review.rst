@@ -732,9 +732,9 @@ specification against the changed core side.
        end of the clear pass, so the resend came 35 to 40 cycles after the
        port was open and such a frame ran on the reset values.
      - ``core_ready`` rises 16 cycles after the core reset, long enough for
-       the ring to sample it low after a reset of minimum length. The resend
-       reaches the next-frame set at most 69 cycles after ``rst_n`` rises,
-       and ``det_ready`` rises after 261 (specification, section Reset
-       lengths and effects).
+       the ring to sample it low after a reset of minimum length. Without an
+       update or ring reset in between, the resend reaches the next-frame set
+       at most 69 cycles after ``rst_n`` rises, and ``det_ready`` rises after
+       261 (specification, section Reset lengths and effects).
      - ``test=reset_core``, its frames taken right after a reset (fails on
        the RTL of Release 1.2)

@@ -433,8 +433,8 @@ synchronously, so the reset's own clock must run while it is low.
    * - ``rst_n``
      - 8 cycles of ``clk``, ``clk`` running
      - the 256-cycle clear pass runs, and ``det_ready`` rises 261 or 262
-       cycles after ``rst_n``; the ring sends its written thresholds again
-       before that, so the first frame uses them
+       cycles after ``rst_n``; with ``clk_ring`` running, the ring sends its
+       written thresholds again before that, so the first frame uses them
    * - ``rst_ring_n``
      - 8 cycles of ``clk_ring``, ``clk_ring`` running
      - commands at the first 3 edges of ``clk_ring`` are ignored; the reset

@@ -240,8 +240,9 @@ shifts. A write is 64 shifts followed by an update.
    * - 51
      - ``core_ready``
      - 
-     - 0 while the core is in reset and for 16 cycles of ``clk`` after it,
-       then 1, as the ring sees it through its synchroniser
+     - 0 while the core is in reset, 1 once it is out of it; a capture reads
+       0 from the fourth rising edge of ``clk_ring`` after ``rst_n`` falls and
+       1 from the sixth after ``rst_n`` rises
    * - 63:52
      - reserved
      - 
@@ -294,11 +295,14 @@ Resets
      - the 256-cycle clear pass runs, and ``det_ready`` is 1 from the 261st or
        262nd rising edge of ``clk`` after ``rst_n`` rises. A capture at the
        sixth rising edge of ``clk_ring`` after ``rst_n`` rises, or later, reads
-       ``core_ready`` = 1. The ring sends its written set again when it sees
-       ``core_ready`` rise, and that set reaches the core's next-frame set
-       before ``det_ready`` rises, so the first frame after the reset uses it.
-       While the ring is in reset its written set is the reset values, which
-       the core already holds.
+       ``core_ready`` = 1. With ``clk_ring`` running, the ring sends its
+       written set again when it sees ``core_ready`` rise, and that set
+       reaches the core's next-frame set before ``det_ready`` rises, so the
+       first frame after the reset uses it. An update after ``rst_n`` rises
+       follows the 100 ns rule of Transfer to the core. A ring reset does not
+       change the core's set until it ends, so a frame that starts while
+       ``rst_ring_n`` is low, or within 100 ns after the reset values are
+       sent, may use the set that the ring held before its reset.
    * - ``rst_ring_n`` low
      - from the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` falls,
        ring commands are ignored and ``ring_out`` is 0. Commands at the first

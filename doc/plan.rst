@@ -554,12 +554,14 @@ returns the core's thresholds to their reset values, clears both histogram
 copies (256 cycles) and then raises ``det_ready``, 261 cycles after ``rst_n``
 rises. The core's ready status (``core_ready``) stays low for 16 cycles after
 the reset, 20 ns, so that the ring at 100 MHz samples it low at least once even
-after a reset of minimum length (10 ns). The ring then sees the core come up
-and sends its current thresholds again. The resend reaches the next-frame set
+after a reset of minimum length (10 ns). With ``clk_ring`` running, the ring
+then sees the core come up and sends its current thresholds again. Without a
+ring update or ring reset after ``rst_n`` rises, they reach the next-frame set
 at most 69 cycles after ``rst_n`` rises, also when the reset falls in a
-transfer or in an earlier resend, so the first frame after the reset uses the
-ring's thresholds and the core's values never depend on how many updates came
-before. A reset of the ring alone returns the
+transfer or in an earlier resend. The first frame after the reset therefore
+uses the ring's thresholds, and the core's values never depend on how many
+updates came before. An update after the reset follows the 100 ns rule of the
+interface specification (section Transfer to the core). A reset of the ring alone returns the
 ring's thresholds to their reset values and, when it ends, sends them to the
 core as the next-frame set. The frame in progress in the core is not disturbed.
 
@@ -859,15 +861,22 @@ follows from the frozen netlist at 46% utilization:
 - core 308.88 x 172.80 um (utilization 45.75%, aspect 1.787), and with a
   2.16 um margin on every side the die is 313.20 x 177.12 um (55,474 um2).
 
-One register changed after the freeze, in Release 1.2. Every load of the
-expander's ``eligible`` mask sets bit 63, so synthesis tied that bit high and
-kept no flop for it. ``signoff`` could then match neither that bit nor the
-216 expander registers behind it against the RTL, and those registers, the
-cluster count and the overflow flag among them, were compared only over
-random cycles in which the count never passed 3. The RTL now keeps bits 62 to
-0 in ``eligible_lower`` and bit 63 as the constant 1. The resynthesized netlist
+Two changes came after the freeze. In Release 1.2 one register changed.
+Every load of the expander's ``eligible`` mask sets bit 63, so synthesis tied
+that bit high and kept no flop for it. ``signoff`` could then match neither
+that bit nor the 216 expander registers behind it against the RTL, and those
+registers, the cluster count and the overflow flag among them, were compared
+only over random cycles in which the count never passed 3. The RTL now keeps
+bits 62 to 0 in ``eligible_lower`` and bit 63 as the constant 1. The resynthesized netlist
 has 53,872 cells (6,898.3 um^2, 362 more, as ABC maps the changed logic
 differently), which gives 45.82% utilization in the frozen outline.
+
+In Release 1.3 the core side of the threshold transfer changed, so that the
+first frame after a core reset uses the ring's thresholds. ``core_ready``
+rises 16 cycles after the reset, counted by four new flops, and no longer
+waits for the clear pass (section Reset lengths and effects). The
+resynthesized netlist has 53,785 cells (6,902.5 um^2), which gives 45.82%
+utilization in the frozen outline.
 
 After the freeze the die, the core, the macro places and the pin bands are
 constants of the flow. The floorplan stage takes the die as 313.20 x
