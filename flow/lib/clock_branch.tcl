@@ -744,6 +744,9 @@ proc report_buffer_counts {label} {
 # On the extracted layout, a trim buffer delays each SRAM pin that arrives
 # ahead of the window. One behind it gets a trunk-size driver, or, where it
 # has one, loses a trim buffer in front of it.
+# A trim stage costs about 40 ps, more than the window is wide, so a trim is
+# removed only where the pin then stays inside the window. Otherwise the trim
+# itself becomes a trunk-size buffer.
 proc trim_sram_pins {label} {
     global sram_clock_lead sram_clock_window
     set block [ord::get_db_block]
@@ -771,13 +774,19 @@ proc trim_sram_pins {label} {
                 $inst swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
                 incr resized
             } elseif {$trim ne "NULL" && [string match sram_clock_trim_* [$trim getName]]} {
-                set trimmed [$input getNet]
-                set feed [[$trim findITerm A] getNet]
-                $input disconnect
-                $input connect $feed
-                odb::dbInst_destroy $trim
-                odb::dbNet_destroy $trimmed
-                incr removed
+                set stage [expr {$arrival - [arrival_ps [$trim getName]/A SS]}]
+                if {$arrival - $stage >= $target - $sram_clock_window} {
+                    set trimmed [$input getNet]
+                    set feed [[$trim findITerm A] getNet]
+                    $input disconnect
+                    $input connect $feed
+                    odb::dbInst_destroy $trim
+                    odb::dbNet_destroy $trimmed
+                    incr removed
+                } elseif {[[$trim getMaster] getName] ne $::clock_trunk_buffer} {
+                    $trim swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
+                    incr resized
+                }
             }
         }
     }
