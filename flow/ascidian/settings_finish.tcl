@@ -19,6 +19,7 @@ set clock_load_reach 70          ;# um from a tree driver to its farthest buffer
 
 # SRAM CLOCK BRANCH
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
+set clock_branch_boost_buffer BUFx16f_ASAP7_75t_L ;# SRAM branch buffer whose trims are behind the window
 set sram_channel_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 60           ;# ps at SS ahead of the registers' mean, derived in the specification
 set sram_clock_window 15         ;# ps at SS either side of the target

@@ -745,8 +745,9 @@ proc report_buffer_counts {label} {
 # ahead of the window. One behind it gets a trunk-size driver, or, where it
 # has one, loses a trim buffer in front of it.
 # A trim stage costs about 40 ps, more than the window is wide, so a trim is
-# removed only where the pin then stays inside the window. Otherwise the trim
-# itself becomes a trunk-size buffer.
+# removed only where the pin then stays inside the window. Otherwise the
+# branch buffer that feeds the trim, whose long wire to its trims dominates,
+# becomes a larger buffer, which moves every pin below it a little earlier.
 proc trim_sram_pins {label} {
     global sram_clock_lead sram_clock_window
     set block [ord::get_db_block]
@@ -755,6 +756,7 @@ proc trim_sram_pins {label} {
     set delayed 0
     set resized 0
     set removed 0
+    set boosted {}
     foreach inst [$block getInsts] {
         if {![string match sram_clock_pin_* [$inst getName]]} continue
         set sram_pin ""
@@ -783,8 +785,14 @@ proc trim_sram_pins {label} {
                     odb::dbInst_destroy $trim
                     odb::dbNet_destroy $trimmed
                     incr removed
-                } elseif {[[$trim getMaster] getName] ne $::clock_trunk_buffer} {
-                    $trim swapMaster [[ord::get_db] findMaster $::clock_trunk_buffer]
+                } else {
+                    set feed_driver [[[$trim findITerm A] getNet] getFirstOutput]
+                    if {$feed_driver eq "NULL"} continue
+                    set feed_driver [$feed_driver getInst]
+                    if {[dict exists $boosted [$feed_driver getName]]} continue
+                    if {![is_buffer $feed_driver] || [[$feed_driver getMaster] getName] eq $::clock_branch_boost_buffer} continue
+                    $feed_driver swapMaster [[ord::get_db] findMaster $::clock_branch_boost_buffer]
+                    dict set boosted [$feed_driver getName] 1
                     incr resized
                 }
             }
