@@ -707,12 +707,14 @@ Rows 61 to 63 were found in the first release run (``487c1b0``).
        on ``rst_reg`` and chain 7 on ``rst_ring_reg``.
      - ``check-four-state`` and ``check-scan`` on the final netlist (pass)
 
-Review of the core-reset resend
--------------------------------
+Review of Release 1.3
+---------------------
 
-The change of Release 1.3 was worked through the same way: the failing case
-step by step on the RTL, then the reset and transfer cases of the interface
-specification against the changed core side.
+The RTL change of Release 1.3 was worked through the same way: the failing
+case step by step on the RTL, then the reset and transfer cases of the
+interface specification against the changed core side, with a random reset
+simulation whose synchronisers resolve either way. Rows 65 and 66 were found
+by the flow on the changed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -738,3 +740,22 @@ specification against the changed core side.
        261 (specification, section Reset lengths and effects).
      - ``test=reset_core``, its frames taken right after a reset (fails on
        the RTL of Release 1.2)
+   * - 65
+     - moderate
+     - The changed netlist placed the ring's clock gate and registers 88 um
+       north of the ``clk_ring`` pin, which drove the ring's root buffer
+       directly: 120.3 ps at ``clkbuf_0_clk_ring/A`` at SS after the tree.
+       The far-load step skipped nets without a driving cell, and it stopped
+       on the first clock gate output that it had to split.
+     - A net driven by a clock port or a clock gate gets its far loads split
+       like a buffer's (specification, section Clock tree).
+     - ``check-clock-slew`` on the release run
+   * - 66
+     - moderate
+     - In the ECO's second round the sorted store's bank 5 had 41.6 ps of
+       SRAM clock lead at SS, under the 45 ps floor, with a BUFx12 driver
+       already. Removing its trim took it to 81.4 ps, over the 75 ps ceiling.
+     - A trim goes only where the pin then stays in the window; otherwise the
+       branch buffer above the trim becomes a BUFx16f (specification, section
+       SRAM clock arrival).
+     - ``check-sram-lead`` on the release run

@@ -689,7 +689,9 @@ its own small tree behind the ring's clock gate.
   100 um away. After the tree, and again for the SRAM branch, any tree net with
   a buffer or gate input over 70 um from its driver, or an estimated slew
   within 20 ps of the bar, has its far loads moved to a new buffer placed
-  toward them, or its driver moved toward them where every load is far.
+  toward them, or its driver moved toward them where every load is far and
+  the driver is a buffer. A net that a clock port or a clock gate drives gets
+  the new buffer in the same way.
   Registers are never moved. ``check-clock-slew`` reads every tree pin of the
   final layout and fails above the bar.
 - Clock-pin slew. Every register and macro clock pin must see at most 60 ps
@@ -766,7 +768,11 @@ after the tree on the builder's estimate, which leaves it early, again on the
 global routes, where trims can only add delay, and in each ECO round on the
 extracted layout. There a pin ahead of the window gets a BUFx4 in front of its
 driver, and a pin behind it gets a BUFx12 in place of its BUFx6f or, with a
-BUFx12 already, loses one of the trim buffers in front of it.
+BUFx12 already, loses one of the trim buffers in front of it. A trim stage
+costs about 40 ps, more than the window is wide, so the trim goes only where
+the pin then stays inside the window. Otherwise the branch buffer that feeds
+the trim becomes a BUFx16f, which moves every pin below it a few ps earlier
+(8.5 ps for the sorted store's west banks on the Release 1.3 netlist).
 
 Spare cells
 -----------
