@@ -749,13 +749,17 @@ by the flow on the changed netlist.
        on the first clock gate output that it had to split.
      - A net driven by a clock port or a clock gate gets its far loads split
        like a buffer's (specification, section Clock tree).
-     - ``check-clock-slew`` on the release run
+     - ``check-clock-slew`` on the release run (``clkbuf_0_clk_ring/A``
+       21.9 ps at SS, the worst tree input 88.7 ps)
    * - 66
      - moderate
-     - In the ECO's second round the sorted store's bank 5 had 41.6 ps of
-       SRAM clock lead at SS, under the 45 ps floor, with a BUFx12 driver
-       already. Removing its trim took it to 81.4 ps, over the 75 ps ceiling.
-     - A trim goes only where the pin then stays in the window; otherwise the
-       branch buffer above the trim becomes a BUFx16f (specification, section
+     - In the ECO's second round three sorted-store banks had 41.6 to 42.9 ps
+       of SRAM clock lead at SS, under the 45 ps floor, with BUFx12 drivers
+       already, and lost their trims. The step could not predict the removal
+       on the old wires (it printed 81.4 ps), and on the routed result bank
+       1, whose trim stayed, read 44.1 ps (``check-sram-lead`` failed).
+     - A trim goes only where the estimate keeps the pin in the window;
+       otherwise the branch buffer above the trim becomes a BUFx16f, a change
+       of master that the extracted wires time exactly (specification, section
        SRAM clock arrival).
-     - ``check-sram-lead`` on the release run
+     - ``check-sram-lead`` on the release run (50.1 to 69.3 ps at SS)

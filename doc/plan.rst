@@ -719,10 +719,11 @@ subtree, whose registers span 307 um, 88.4 ps inside the expander's, and 3 to
 branch wires, and the worst setup path ran from one of them (arriving at
 536 ps) to a register near the gate (468 ps). In the release run of Release
 1.2, with the far-load step and the expander's gate back beside its enable
-logic, it is 84.6 ps at SS and 64.2 ps at FF, 78.6 ps inside the neighbour
-engine's own subtree (136 um across, its registers 13 to 15 levels deep),
-77.1 ps in the reduction's, 33.3 ps in the expander's, and 4.0 to 19.6 ps in
-the subtrees under 125 um.
+logic, it was 84.6 ps at SS and 64.2 ps at FF. In the release run of Release
+1.3 it is 115.3 ps at SS and 74.1 ps at FF, 90.2 ps inside the expander's
+subtree (143 um across, its registers 13 to 15 levels deep), 67.9 ps in the
+reduction's, 48.6 ps in the neighbour engine's own, and 1.9 to 22.5 ps in the
+subtrees under 125 um.
 
 We do not build for less. A tighter figure would need the gated subtrees
 balanced again on the extracted layout, as the SRAM branch is trimmed, and
@@ -819,7 +820,8 @@ instances) and 95 um^2 (0.2% of the core). A tile gets no cluster inside a
 macro, within 2.16 um of one (its halo and pin channel), in the clock strip,
 in the keep-out, or within 8.64 um of the core edge, where the pin bands and
 their port buffers lie. Every core register lies within 25 um of a cluster
-(17.6 um on the Release 1.2 netlist), and the placement stage stops if one does not.
+(17.8 um on the Release 1.3 netlist), and the placement stage stops if one
+does not.
 
 - Placement. The clusters are added after global placement and the
   placement repairs, legalized with the rest of the cells and then fixed, so
@@ -950,8 +952,8 @@ RTL. Its ``rtl`` check compares the final netlist with the RTL register by
 register. The next states that its proof engine gives up on are compared over
 random runs instead. On the synthesized netlist these were the Booth squares
 and parallel-prefix sums of the reduction and output units (133 of 6,196
-register next states), and in both release runs of Release 1.2 129 of 20,444 compare
-points, ``u_output.vmean_square`` among them.
+register next states), and in the release run of Release 1.3 133 of 20,458
+compare points, ``u_output.vmean_square`` among them.
 
 Two additions to the bench catch mutants that survived the earlier sign-off
 runs:

@@ -292,3 +292,35 @@ corner named. Area is the core.
      - 0 beyond the stock classes
      - 53,374
      - 2026-12-26-release-1-2.rst
+   * - third start of Release 1.3 (eight threads)
+     - ``9d05c8c``
+     - stopped in the tree stage: the far-load step failed on a clock gate's
+       net
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 53,374
+     - 2026-12-27-release-1-3.rst
+   * - fourth start of Release 1.3 (eight threads)
+     - ``2c68e20``
+     - clean ``make signoff``: SIGNOFF PASS; ``check-sram-lead`` fails
+       (44.1 ps at SS), own checks 11 of 12
+     - +11.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0 (15.90%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-27-release-1-3.rst
+   * - release run of Release 1.3 (eight threads)
+     - ``b472252``
+     - clean ``make signoff``: SIGNOFF PASS, own checks 12 of 12
+     - +11.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0 (15.90%)
+     - 0 beyond the stock classes
+     - 53,374
+     - 2026-12-27-release-1-3.rst
