@@ -11,8 +11,8 @@ monitor.
 
 Unless a row says otherwise, the figures below were measured on the views
 that ``make views`` wrote from the routed layout of the release run of
-Release 1.2, one clean ``make signoff`` of commit ``3ee5438`` that ended
-SIGNOFF PASS with every own check passed.
+Release 1.3, one clean ``make signoff`` of commit ``b472252`` at eight threads
+that ended SIGNOFF PASS with every own check passed.
 
 Views
 -----
@@ -145,11 +145,11 @@ The block's own static IR drop is its share of the SoC's budget, and the top's
 grid must keep the drop to the pins within the rest. It is the figure of the
 ``ir`` check of ``signoff``, which holds every strap end at the ideal supply
 and loads the grid with the workload's power at SS. The specification allows
-the block 3% a rail. The release run dropped 2.45% (15.5 mV) on VDD and
-2.55% (16.1 mV) on VSS, worst under the label pair (2.45% and 2.55% in the
-release run of Release 1.1, and 1.39% and 1.45% in that of Release 1.0, whose
-north margin pair also took the SRAM M5 straps). Both figures are estimates
-for the same reason as the power.
+the block 3% a rail. The release run dropped 2.45% (15.4 mV) on VDD and
+2.56% (16.1 mV) on VSS, worst under the label pair (2.45% and 2.55% in the
+release runs of Release 1.2 and Release 1.1, and 1.39% and 1.45% in that of
+Release 1.0, whose north margin pair also took the SRAM M5 straps). Both
+figures are estimates for the same reason as the power.
 
 Keep-out
 --------
@@ -168,7 +168,7 @@ it fails on any shape of any layer that overlaps the corner, the die outline
 aside. A shape that only abuts the corner passes.
 
 The own checks of the release run ran it and ``check-gds-layers`` on the
-final GDS of Release 1.2:
+final GDS of Release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ final GDS of Release 1.2:
    * - GDS
      - ``check-gds-keepout``
      - ``check-gds-layers``
-   * - Release 1.2, release run
+   * - Release 1.3, release run
      - pass: no shape in the corner, none on its edge
      - pass: nothing on V7, M8, V8, M9, V9 or Pad, and every layer in the
        kit's map
@@ -207,14 +207,14 @@ Clocks
      - ``clk``
      - 1.25 ns
      - 10 ns
-     - 356 to 484 ps
-     - 220 to 319 ps
+     - 376 to 529 ps
+     - 229 to 328 ps
    * - ``clk_ring``
      - ``clk_ring``
      - 10 ns
      - 10 ns
-     - 135 to 160 ps
-     - 86 to 102 ps
+     - 124 to 173 ps
+     - 78 to 107 ps
 
 ``clk`` is the fabric clock, taken 1:1 from the LPDDR5-6400 command clock, and
 ``clk_ring`` is asynchronous to it. The block has its own synchronisers for the
@@ -222,8 +222,8 @@ threshold transfer and the status, so the top needs no constraint between the
 two clocks. The insertion delays are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising clock, from the pin to the earliest and
 the latest register, without the derates. The mean arrival at the registers,
-which the port budgets count from, was 459 ps (``clk``) and 189 ps
-(``clk_ring``) at SS, and 285 ps and 112 ps at FF, with the sign-off
+which the port budgets count from, was 476 ps (``clk``) and 196 ps
+(``clk_ring``) at SS, and 290 ps and 116 ps at FF, with the sign-off
 constraints on the release run's layout. The top's tree
 balances the block's clock pin to that mean.
 
@@ -241,77 +241,77 @@ spread from the earliest to the latest sink of a row.
      - mean at FF
      - skew at FF
    * - every register on ``clk``
-     - 5985
-     - 458.8 ps
-     - 84.6 ps
-     - 285.2 ps
-     - 64.2 ps
+     - 5989
+     - 476.3 ps
+     - 115.3 ps
+     - 289.9 ps
+     - 74.1 ps
    * - ``u_expander.gated_clk``
-     - 1174
-     - 489.0 ps
-     - 33.3 ps
-     - 309.9 ps
-     - 32.6 ps
+     - 1173
+     - 507.0 ps
+     - 90.2 ps
+     - 309.1 ps
+     - 56.1 ps
    * - ``u_reduction.gated_clk``
-     - 1129
-     - 456.2 ps
-     - 77.1 ps
-     - 285.7 ps
-     - 61.3 ps
+     - 1128
+     - 467.6 ps
+     - 67.9 ps
+     - 288.8 ps
+     - 44.7 ps
    * - ``u_output.gated_clk``
-     - 417
-     - 427.4 ps
-     - 19.6 ps
-     - 266.7 ps
-     - 15.8 ps
+     - 419
+     - 450.2 ps
+     - 22.5 ps
+     - 270.7 ps
+     - 15.7 ps
    * - ``u_neighbour.gated_clk``
-     - 396
-     - 462.6 ps
-     - 78.6 ps
-     - 283.7 ps
-     - 47.1 ps
+     - 401
+     - 472.1 ps
+     - 48.6 ps
+     - 286.7 ps
+     - 32.1 ps
    * - ``u_neighbour.g_lane[0:7].u_lane.gated_clk``, each
      - 292 to 296
-     - 445.2 to 463.9 ps
-     - 11.1 to 17.3 ps
-     - 274.5 to 283.0 ps
-     - 8.8 to 14.1 ps
+     - 463.2 to 483.8 ps
+     - 14.1 to 18.7 ps
+     - 279.9 to 292.7 ps
+     - 8.7 to 13.7 ps
    * - ``u_sorter.gated_clk``
-     - 309
-     - 450.0 ps
-     - 16.7 ps
-     - 280.0 ps
-     - 18.8 ps
+     - 306
+     - 464.2 ps
+     - 19.6 ps
+     - 283.0 ps
+     - 17.6 ps
    * - ``u_ingest.gated_clk``
-     - 151
-     - 461.8 ps
-     - 9.9 ps
-     - 283.8 ps
-     - 7.7 ps
+     - 150
+     - 475.4 ps
+     - 8.7 ps
+     - 288.4 ps
+     - 7.6 ps
    * - ``u_config_ring.core_gated_clk``
-     - 54
-     - 463.3 ps
-     - 4.0 ps
-     - 284.5 ps
-     - 3.6 ps
+     - 56
+     - 470.8 ps
+     - 3.0 ps
+     - 286.7 ps
+     - 2.3 ps
    * - ungated registers on ``clk``
-     - 5
-     - 450.3 ps
-     - 0.6 ps
-     - 273.7 ps
-     - 0.5 ps
+     - 7
+     - 434.6 ps
+     - 1.9 ps
+     - 261.8 ps
+     - 1.6 ps
    * - SRAM branch (macro clock pins)
      - 21
-     - 401.3 ps
-     - 22.7 ps
-     - 241.6 ps
-     - 15.4 ps
+     - 416.5 ps
+     - 19.2 ps
+     - 251.0 ps
+     - 20.9 ps
    * - every sink on ``clk_ring``
      - 174
-     - 189.2 ps
-     - 16.3 ps
-     - 111.7 ps
-     - 11.7 ps
+     - 195.7 ps
+     - 43.1 ps
+     - 115.5 ps
+     - 25.7 ps
 
 The tree is built for the skew that the specification allows (section Clock
 tree, Skew), with the SRAM branch ahead of the registers' mean by design
@@ -336,34 +336,34 @@ clock at the block's clock pin:
      - setup at FF
      - hold at FF
    * - ``det_*`` inputs
-     - -254 to -195 ps
-     - 308 to 362 ps
-     - -179 to -129 ps
-     - 218 to 237 ps
+     - -269 to -213 ps
+     - 317 to 402 ps
+     - -185 to -139 ps
+     - 218 to 243 ps
    * - ``clu_ready``
-     - 200 ps
-     - 333 ps
-     - 82 ps
-     - 228 ps
+     - 143 ps
+     - 374 ps
+     - 64 ps
+     - 238 ps
    * - ``ring_in``, ``ring_shift``, ``ring_update``
-     - 65 to 526 ps
-     - 10 to 45 ps
-     - 23 to 282 ps
-     - 21 to 30 ps
+     - 19 to 307 ps
+     - 55 to 80 ps
+     - 0.2 to 173 ps
+     - 42 to 51 ps
    * - ``scan_in[6:0]``
-     - -270 to -156 ps
-     - 278 to 371 ps
-     - -169 to -88 ps
-     - 167 to 233 ps
+     - -295 to -162 ps
+     - 285 to 398 ps
+     - -174 to -82 ps
+     - 162 to 239 ps
    * - ``scan_in[7]``
-     - -25 ps
-     - 96 ps
-     - -7.7 ps
-     - 51 ps
+     - -63 ps
+     - 128 ps
+     - -38 ps
+     - 76 ps
    * - ``rst_n``, ``rst_ring_n``
-     - -320 ps, -66 ps
+     - -318 ps, -53 ps
      - not checked
-     - -205 ps, -47 ps
+     - -200 ps, -38 ps
      - not checked
 
 .. list-table::
@@ -373,20 +373,20 @@ clock at the block's clock pin:
      - clock to output at SS, early to late
      - clock to output at FF, early to late
    * - ``det_ready``
-     - 700 to 819 ps
-     - 410 to 470 ps
+     - 703 to 818 ps
+     - 408 to 469 ps
    * - ``clu_*`` outputs
-     - 482 to 596 ps
-     - 297 to 363 ps
+     - 502 to 650 ps
+     - 298 to 375 ps
    * - ``ring_out``
-     - 342 to 402 ps
-     - 199 to 233 ps
+     - 354 to 415 ps
+     - 204 to 239 ps
    * - ``scan_out[6:0]``
-     - 540 to 775 ps
-     - 330 to 482 ps
+     - 534 to 722 ps
+     - 317 to 463 ps
    * - ``scan_out[7]``
-     - 269 to 304 ps
-     - 171 to 194 ps
+     - 235 to 268 ps
+     - 141 to 161 ps
 
 Clock-to-output is given at the budget's 5 fF. Some scan outputs leave through
 long wires from their last flops.
@@ -476,7 +476,7 @@ run on the final GDS (the views' GDS must be the same file).
 ``make check-views-selftest`` shows the LEF and timing checks failing on
 copies with one fault each, and ``make check-selftest`` does the same for the
 GDS and grid checks. The results below are those of the own checks of the
-release run of Release 1.2, on its views and its final GDS and database. The
+release run of Release 1.3, on its views and its final GDS and database. The
 LEF and timing faults listed with them failed their checks on copies of the
 views of Release 1.0 (``check-views-selftest``, 13 of 13 cases as expected).
 The GDS and grid faults failed on copies derived from the placed database of
@@ -504,7 +504,7 @@ expected).
        once at 30 fF on the outputs (between two points of the tables); the
        model is read in OpenSTA with its early library
      - pass at SS and FF: every timed port within 0.05 ps at 5 fF and
-       within 0.9 ps at 30 fF, against a tolerance of 5 ps; fails on a model
+       within 1.0 ps at 30 fF, against a tolerance of 5 ps; fails on a model
        with the ``det_data`` setup 20 ps short, on the late model read as the
        early one, on the FF model given as SS and on a truncated model
    * - GDS layers (``check-gds-layers`` on ``build/views``)
