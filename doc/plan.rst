@@ -917,7 +917,9 @@ runs are:
        extremes, squared distances at ``eps2`` in every lane, each against the
        budget formula
    * - ``test=limits``
-     - more than 2,048 detections, 255 and 256 clusters, 254 small clusters
+     - more than 2,048 detections, 255 and 256 clusters, 254 small clusters,
+       frames ending in label words 32 and 62 after a frame that left the
+       words above them holding unvisited core points
    * - ``test=worst``
      - 2,048 core points in 255 clusters against the budget formula
    * - ``test=queue_full``
@@ -955,8 +957,8 @@ and parallel-prefix sums of the reduction and output units (133 of 6,196
 register next states), and in the release run of Release 1.3 133 of 20,458
 compare points, ``u_output.vmean_square`` among them.
 
-Two additions to the bench catch mutants that survived the earlier sign-off
-runs:
+Three additions to the bench catch one-line faults that the other runs pass
+with. The first two were mutants that survived earlier sign-off runs:
 
 - The ``squares`` case has one pair of points at each position offset from 1
   to 16, so every lane compares a pair in both directions, once along x and
@@ -976,9 +978,19 @@ runs:
   second set over instead. With ``clk_ring`` running, the second transfer
   always lands within the 256-cycle clear pass, which is why no earlier run
   could see the difference.
+- The ``stale_labels`` case in ``test=limits`` holds the scanner to reading
+  only label words with positions below n. Its first frame stops seeding at
+  its 256th cluster and leaves 992 core points unvisited at positions 1,056
+  to 2,047 (label words 33 to 63). Its second and third frames hold 1,040
+  and 2,016 detections, so they end in the even words 32 and 62, and the odd
+  word of the last pair still holds the first frame's points. A scanner that
+  reads that word seeds an extra cluster from it. With bit 4 of the pair
+  number dropped from the scanner's upper-word test, the run fails at record
+  130 of the second frame, and with only the first and third frames it fails
+  at record 252 of the third. The other eleven runs pass with that fault.
 
 The figures come from ``signoff run --only bench,mutants`` before and after
-these additions.
+the first two additions.
 
 .. list-table::
    :header-rows: 1

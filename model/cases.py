@@ -229,6 +229,38 @@ def case_worst():
     return [(*DEFAULT, [model.encode(*point) for point in points])]
 
 
+def case_stale_labels():
+    # The first frame overflows at its 256th cluster, which leaves the core points at positions
+    # 1,056 to 2,047 (label words 33 to 63) unvisited. The next frames end in label words 32 and 62,
+    # so the odd word of their last pair still holds those points. A scan that read past the
+    # frame's last word would seed from them.
+    rng = random.Random(1017)
+    cells = iter(rng.sample(range(4096), 4096))
+    points = []
+    for _ in range(255):
+        points += blob(rng, next(cells), 4)
+    points += [(*cell_centre(next(cells)), rng.randint(-1500, 1500)) for _ in range(36)]
+    for _ in range(248):
+        points += blob(rng, next(cells), 4)
+    frames = [points]
+
+    # Below 255 clusters, so the scan runs on to the last pair.
+    for size in (1040, 2016):
+        cells = iter(rng.sample(range(4096), 4096))
+        points = []
+        for _ in range(size // 8):
+            points += blob(rng, next(cells), 4)
+            points += [(*cell_centre(next(cells)), rng.randint(-1500, 1500)) for _ in range(4)]
+        frames.append(points)
+
+    cases = []
+    for points in frames:
+        ranges = spread_ranges(len(points), rng)
+        detections = arrange([(*point, distance, rng.randrange(256)) for point, distance in zip(points, ranges)])
+        cases.append((*DEFAULT, detections))
+    return cases
+
+
 def case_extremes():
     frames = []
 
@@ -425,6 +457,7 @@ CASE_BUILDERS = {
     "clusters_255": case_clusters_255,
     "clusters_256": case_clusters_256,
     "worst": case_worst,
+    "stale_labels": case_stale_labels,
     "extremes": case_extremes,
     "queue_full": case_queue_full,
     "small_clusters": case_small_clusters,
@@ -463,6 +496,11 @@ def check_properties(name, frames):
         only(first.pops == 2048 and first.clusters == 255 and first.bound == 23750, "worst frame")
     elif name == "queue_full":
         only(first.spill and first.rescans >= 1 and first.clusters == 1, "spill and rescan")
+    elif name == "stale_labels":
+        only(first.kept == 2048 and first.clusters == 255 and first.cluster_overflow
+             and all(label is None for label in first.labels[1056:]), "overflow before position 1056")
+        only([frame.kept for frame in frames[1:]] == [1040, 2016]
+             and all(frame.clusters < 255 for frame in frames[1:]), "frames ending in label words 32 and 62")
     elif name == "small_clusters":
         only(first.clusters == 254 and first.kept == 2048, "254 clusters in a full frame")
     elif name == "short_frames":

@@ -939,7 +939,7 @@ module ascidian_tb;
   endtask
 
   task automatic run_limits();
-    string names [4] = '{"over_2048", "clusters_255", "clusters_256", "small_clusters"};
+    string names [5] = '{"over_2048", "clusters_255", "clusters_256", "stale_labels", "small_clusters"};
     foreach (names[i]) play_case(names[i]);
     wait_frames_done();
   endtask

@@ -269,7 +269,7 @@ class CaseFilesTest(unittest.TestCase):
     def test_cases_present(self):
         names = {path.name for path in self.cases}
         for name in ("workload", "chain", "interleaved", "dense_bin", "one_detection", "all_noise", "over_2048",
-                     "clusters_255", "clusters_256", "worst", "extremes", "queue_full", "small_clusters",
+                     "clusters_255", "clusters_256", "stale_labels", "worst", "extremes", "queue_full", "small_clusters",
                      "short_frames", "random"):
             self.assertIn(name, names)
 
