@@ -324,3 +324,14 @@ corner named. Area is the core.
      - 0 beyond the stock classes
      - 53,374
      - 2026-12-27-release-1-3.rst
+   * - ``make signoff`` with the ``stale_labels`` case (eight threads)
+     - ``10db732``
+     - clean ``make signoff``: SIGNOFF PASS, own checks 12 of 12
+     - +11.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0 (15.90%)
+     - 0 beyond the stock classes
+     - 53,374
+     - none; the recorded figures (``signoff.csv``), the SRAM lead and the
+       global-route overflow equal those of the release run of Release 1.3

@@ -25,6 +25,14 @@ The block is signed off at Release 1.3. Its release run, one clean
 `signoff run signoff/ascidian.toml --release` passed on the same build. The
 RTL is frozen (specification, section RTL freeze).
 
+Since the release the bench has one more case, `stale_labels` in
+`test=limits`, which holds the seed scan to label words below the frame's
+size (specification, section Verification). The RTL, flow and layout are
+those of the release. A clean `make signoff` of commit `10db732` at eight
+threads, with `build/` empty, also ended `SIGNOFF PASS ascidian: 28 passed`
+with all 12 own checks passing. Its recorded figures, SRAM lead and routing
+figures equal those of the release run (`runs/runs.rst`).
+
 ## Targets and results
 
 Every figure comes from the release run of Release 1.3 unless the row names
