@@ -27,8 +27,8 @@ RTL is frozen (specification, section RTL freeze).
 
 Since the release the bench has one more case, `stale_labels` in
 `test=limits`, which holds the seed scan to label words below the frame's
-size (specification, section Verification). The RTL, flow and layout are
-those of the release. A clean `make signoff` of commit `10db732` at eight
+size (specification, section Verification). The RTL and flow are those of
+the release. A clean `make signoff` of commit `10db732` at eight
 threads, with `build/` empty, also ended `SIGNOFF PASS ascidian: 28 passed`
 with all 12 own checks passing. Its recorded figures, SRAM lead and routing
 figures equal those of the release run (`runs/runs.rst`).
